@@ -1,0 +1,1 @@
+from .dtfe_model import *
