@@ -8,8 +8,9 @@ built in ASAP7 at 1.18 GHz (847 ps) as one flat level with 21 SRAM macros. Two r
 share one outline: the base, described here, and the final revision, which adds the subarray
 constructor.
 
-Field layouts are fixed in ``rtl/dtfe_pkg.sv``; the tables below repeat them with bit
-positions. Ports and registers are in the interface notes (doc/interface.rst).
+The package ``dtfe_pkg`` fixes the field layouts, and the tables below give them with bit
+positions. Ports, transfer rules, registers and the outcome of colliding requests are in
+the interface notes (Datatype flattening engine: interface).
 
 Types and their flattening
 --------------------------
@@ -48,6 +49,14 @@ Otherwise the walker pushes a frame for each child instance.
 
 The root itself, when dense, flattens to one block (0, extent).
 
+Depth
+~~~~~
+
+Every instance of a non-dense node that the walk descends into holds one frame while its
+blocks are issued, the root included. A dense node never holds a frame. A push that would
+need a seventeenth frame ends the commit with FORMAT. A cycle among non-dense nodes ends the
+same way, because its walk never stops descending.
+
 Commit errors
 ~~~~~~~~~~~~~
 
@@ -78,19 +87,27 @@ written and no handle becomes valid.
      - 3
      - no free handle; the runs reach an allocated chunk or the end of the cache
 
-The first error seen ends the commit. Errors found in the lanes or the coalescer stop the
-walker at once.
+The ingest finds the header and beat-count faults and ends the commit with FORMAT without a
+walk. Every other fault is found during the walk, and the first one seen ends the commit.
+Errors found in the lanes or the coalescer stop the walker at once. The lanes and the
+coalescer trail the walker by several cycles, so a descriptor with faults of two different
+statuses may end with either of them. A walk or fold error takes precedence over FULL.
 
 Empty children
 ~~~~~~~~~~~~~~
 
 A child instance that adds no packed bytes is empty, and every instance of the same node is
-empty too. The walker therefore marks the node empty in a 512-bit flag array, which is cleared
-at each commit start, and skips every later instance of a node so marked, including the rest
-of the frame that pushed it. A type of two nested vectors of 2^24-1 instances over an empty
-child then commits in a few dozen cycles as a type with no runs. The step limit is a second
-bound: a type with packed size below 2^24 needs at most 16 * 2^24 pushes of non-empty
-instances and at most 512 * 512 for empty ones, well below 2^30 steps.
+empty too, since the lengths of a node's blocks do not depend on its base. The walker
+therefore marks the node empty in a 512-bit flag array, which is cleared at each commit
+start, and skips every later instance of a node so marked, including the rest of the frame
+that pushed it. A type of two nested vectors of 2^24-1 instances over an empty child then
+commits in a few dozen cycles as a type with no runs.
+
+The step limit bounds every walk. The walker counts one step for every group it issues,
+including a group of zero-length blocks, and for every push and pop below the root, and it
+ends the commit with RANGE when the count reaches 2^30. A type of legal size needs far fewer
+steps unless it holds many large nodes of zero-length blocks (128 vectors of 2^24-1 empty
+blocks at two lanes reach the limit). Such a type ends with RANGE, which we accept.
 
 Groups and folding
 ------------------
@@ -134,63 +151,19 @@ X is the expected next base R.base + R.count * R.stride, and Y is R.base + R.len
 At the end of the commit R is written out if it holds a run. A run of count 1 has stride 0.
 The run's packed byte position is that of its first byte.
 
-IOV cache
----------
+Data formats
+------------
 
-Runs of one type are contiguous from the first run of their span; run index r lies in bank
-r[2:0], row r[10:3]. Each bank holds a run macro (256x128) and a run-start macro
-(256x32, owner handle and packed byte position).
+Bit 0 is the least significant bit of every word. Signed fields are two's complement.
 
-The allocator keeps a free map of 256 chunks of 8 runs. A tree over the map keeps the largest
-free span current within a few cycles of any change, and the run writer waits until it is
-current. A commit takes the lowest-numbered free handle and starts at the first chunk of the
-largest free span; it ends FULL when its runs reach the end of that span. On success the
-chunks it used are marked allocated, the directory entry (first run, run count) and the
-handle's first chunk are written, the handle's valid bit is set, the handle is broadcast to
-the ports, and ``desc_done_valid`` pulses with the handle and status OK. On an error
-``desc_done_handle`` is 0.
-
-Handles are chosen by the engine, so a handle is never committed twice while valid.
-
-An invalidation through the APB clears the handle's valid bit at once and broadcasts the
-handle to the ports, which drop a matching cached entry and turn every accepted request for
-that handle that has not yet read its bank into an error segment. Four cycles later, when
-every bank read issued before the broadcast has left the banks, the directory entry is read
-and the handle's chunks are freed. An invalidation of a handle that is not valid does
-nothing. A core reset clears every valid bit and the free map in one cycle.
-
-The directory macro has one port. Priority: the commit's directory write, then an
-invalidation's read, then port misses in round robin.
-
-DMA ports
----------
-
-A request names a handle and a run index relative to the handle's first run. The port
-answers with the run's blocks as segments (address, length, packed byte position), one a
-cycle, with ``seg_last`` on the last. An invalid handle, a run index at or past the handle's
-run count, a run-start owner that differs from the handle, or an invalidation of the handle
-before the bank read gives one segment with ``seg_error`` and ``seg_last`` and zero data.
-Each port answers its requests in order.
-
-Cycle by cycle after the request register: the handle's valid bit and first chunk are read
-from flops and the absolute index is formed (1); bank arbitration and macro address (2); the
-macro read (3); the bank read register and the port read bus into the segment register (4,
-5). The first segment is valid 5 cycles after the request is accepted, for a hit or a miss
-of the port's cached directory entry, since the run count is checked against the directory
-in parallel with the bank read. A directory miss that waits for the directory port longer
-than the bank path, or a bank read that loses arbitration, adds its wait; these are
-conflicts. The run writer wins a bank in the cycle it asks.
-
-Each port keeps a run FIFO of 5 entries, one for every read in flight, and issues a bank
-read only with a free entry.
-
-Descriptor stream
------------------
+Descriptor
+~~~~~~~~~~
 
 A descriptor is a header beat followed by ceil(n/2) entry beats, where n is the header's
-entry count; ``desc_last`` marks the last beat. Entry beat k (k = 1, 2, ...) carries entry
-2(k-1) in bits 127:0 and entry 2(k-1)+1 in bits 255:128. Nodes, struct members and list
-elements are all 128-bit entries; which is which follows from the tree.
+entry count, and ``desc_last`` marks the last beat. Entry beat k (k = 1, 2, ...) carries
+entry 2(k-1) in bits 127:0 and entry 2(k-1)+1 in bits 255:128. The upper half of the last
+beat is ignored when n is odd. Nodes, struct members and list elements are all 128-bit
+entries, and which is which follows from the tree.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -202,67 +175,839 @@ elements are all 128-bit entries; which is which follows from the tree.
    * - 255:10
      - zero
 
-``desc_ready`` falls after the last beat is accepted and rises again in the cycle after
-``desc_done_valid``. A descriptor whose header is wrong is still accepted to its last beat,
-and then completes with FORMAT.
+.. list-table:: Node entry
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - kind
+     - 0 contiguous, 1 vector, 2 indexed, 3 struct; 4 subarray in the final revision
+   * - 3
+     - dense
+     - one instance is the block [0, extent)
+   * - 4
+     - per-block
+     - indexed only: the list holds slots with lengths
+   * - 5
+     - spare
+     - zero
+   * - 14:6
+     - child
+     - entry of the child node; 0 is the one-byte element
+   * - 23:15
+     - list
+     - first entry of the list (indexed and struct)
+   * - 47:24
+     - count
+     - blocks, instances, list elements or members
+   * - 71:48
+     - block length
+     - child elements a block (vector, indexed without per-block)
+   * - 103:72
+     - stride
+     - signed, in child extents (vector)
+   * - 127:104
+     - extent
+     - bytes, the node's own extent as its parent sees it
 
-``clk`` (847 ps) clocks everything but the APB slave, which runs on ``pclk`` (10 ns,
-asynchronous). Each reset is asserted asynchronously at its synchronizer, released through
-two synchronizing stages, and passed through two more plain stages, so that both assertion
-and release reach the logic on a clock edge. Every functional register takes a synchronous
-reset from that output. Ready outputs are gated by it, so no port accepts a transfer while
-its logic is in reset.
+A kind ignores the fields it does not use. The struct kind uses count and list only.
 
-* A core reset (``rst_n``) clears every handle, the free map, the walker, the lanes, the
-  coalescer and the ports, and ends any commit without a completion. ``desc_ready`` and
-  every ``dmaP_req_ready`` are low from the second ``clk`` edge after ``rst_n`` falls until
-  the fourth edge after it rises. An APB access to a core register meanwhile completes at
-  once with ``apb_slverr``.
-* An APB reset (``presetn``) clears the APB slave only. The core and its types are
-  untouched. An invalidation whose handshake was under way completes in the core or not at
-  all.
-* Minimum length: ``rst_n`` low for 8 ``clk`` cycles; ``presetn`` low for 8 ``pclk``
-  cycles. Both may be asserted together.
+.. list-table:: Struct member entry, one an entry from the list pointer on
+   :header-rows: 1
 
-Crossings between the clocks use a four-phase request and acknowledge handshake through
-two-flop synchronizers. The command and data registers at both ends have no reset and load
-only when the request rises.
+   * - bits
+     - field
+     - meaning
+   * - 8:0
+     - child
+     - member's node, 0 for bytes
+   * - 15:9
+     - spare
+     - zero
+   * - 39:16
+     - block length
+     - child elements
+   * - 71:40
+     - displacement
+     - signed, bytes
+   * - 127:72
+     - spare
+     - zero
 
-APB registers
--------------
+An indexed list without lengths holds four 32-bit displacements an entry: element i sits in
+entry L + i/4 (integer division), bits 32(i mod 4)+31 down to 32(i mod 4). With the
+per-block flag the list holds two 64-bit slots an entry: slot i sits in entry L + i/2, bits
+64(i mod 2)+63 down to 64(i mod 2). Elements past the count in the last entry are ignored.
+
+.. list-table:: Indexed slot, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - displacement
+     - signed, in child extents
+   * - 55:32
+     - length
+     - child elements
+   * - 63:56
+     - spare
+     - zero
+
+Cache words and segments
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - address
-     - name
-     - access
-     - contents
-   * - 0x000
-     - ID
-     - read
-     - 0x44544645
-   * - 0x004
-     - CONFIG
-     - read
-     - [3:0] lanes, [7:4] DMA ports, [11:8] walker frames / 4, [31:16] handles
-   * - 0x100
-     - INVALIDATE
-     - write
-     - [7:0] handle; the access completes once the valid bit is clear
-   * - 0x104
-     - STATUS
-     - read
-     - [8:0] valid handles, [17:9] free chunks, [18] commit in progress
-   * - 0x108
-     - ERRORS
-     - read
-     - [1:0] status of the last failed commit, [15:8] failed commits (saturating),
-       [31:16] completed commits (wrapping)
+   * - word
+     - bits
+     - field
+   * - run, 128 bits, run macro
+     - 47:0, 71:48, 103:72, 127:104
+     - base (signed bytes), length (bytes), stride (signed bytes), count
+   * - run start, 32 bits, run-start macro
+     - 23:0, 31:24
+     - packed byte position, owner handle
+   * - directory entry, 32 bits
+     - 10:0, 22:11, 31:23
+     - first run, run count (0 to 2,048), spare (zero)
+   * - segment, 96 bits, DMA port
+     - 47:0, 71:48, 95:72
+     - byte address (signed), length, packed byte position
 
-Addresses 0x100 and up cross into the core; such an access takes several ``pclk`` cycles.
-Any other address, a write to a read-only register and any core access while the core is in
-reset complete with ``apb_slverr``. A read of INVALIDATE returns 0.
+Units
+-----
+
+The descriptor path is ingest, node buffer, walker, lanes, coalescer and run writer. One
+descriptor is held at a time. The DMA path is port, directory lookup, crossbar, bank and
+back through the crossbar's read bus to the port.
+
+Ingest
+~~~~~~
+
+The ingest (``u_ingest``) accepts beats while ``desc_ready`` is high. It checks the header,
+counts the beats, and writes entry beat k to node buffer row k-1, two entries a write. Beats
+past row 255 are taken but not written. A descriptor with a wrong header or beat count is
+still accepted to its last beat. At the last beat the ingest either starts the commit with
+the entry count or hands FORMAT to the walker, which ends the commit with no walk. ``desc_ready`` falls after the last beat and rises again in the
+cycle after ``desc_done_valid``.
+
+Node buffer
+~~~~~~~~~~~
+
+The node buffer (``u_node_buffer``) holds 512 entries of 128 bits in two banks of two
+256x64 macros. Even entries sit in bank A and odd entries in bank B, so one cycle writes an
+entry beat or reads any two consecutive entries (entry e in bits 127:0, e+1 in 255:128),
+which is eight 32-bit displacements. The macros are enabled only on an access and held
+disabled in reset and in test mode.
+
+Walker
+~~~~~~
+
+The walker (``u_walker``) keeps the descent stack: a top-of-stack register, a next-frame
+register and 16 frames in flops behind a one-hot stack pointer. In each cycle it takes one
+step: it issues a group from the top frame, pushes a frame for a non-dense child instance,
+or pops a finished frame. A pop loads the top from the next-frame register and refills the
+next frame from the array by a 16-way AND-OR on the registered pointer, so no 16-way mux
+sits behind the step decision.
+
+A frame holds the node's fields, its 48-bit instance base, the index of its next block or
+instance, and increments set up at the push. A vector frame with a dense child gives lane k
+the base B + k*s*E and advances every lane by LANES*s*E a group, so no 32-bit sum can wrap.
+A vector with block length over 1 and a non-dense child keeps two increments: E within a
+block and (s - m + 1)*E between blocks. Frame setup uses the walker's own pipelined
+multiplier, as do pushes of indexed and struct children. A push of a further instance of
+the child of a vector or contiguous frame uses adders only.
+
+The list reader fetches two entries a read and keeps a carry register of four
+displacements, so a group of up to seven list elements is ready every cycle. Lists with
+per-block lengths deliver four slots a read. The walker also keeps the empty-node flags,
+the depth check and a 30-bit step counter, and it ends every walk with a finish marker that
+carries the walk status.
+
+Lanes
+~~~~~
+
+Each lane (``u_lane[k]``) turns one job into one block a cycle: offset = displacement (32,
+signed) x extent (24) + base (48), and length = elements x extent. The lane is three stages
+deep: radix-4 Booth partial products, compression over two stages with the base added as a
+third row, and one carry-propagate adder. A block with length zero is marked not valid. A
+block whose offset leaves the signed 48-bit range or whose length reaches 2^24 is marked
+overflow. The lane control (``u_lane_control``) carries the group's valid, finish and
+status bits alongside, and every stage moves only when the coalescer takes the group.
+
+Coalescer
+~~~~~~~~~
+
+The coalescer (``u_coalescer``) takes one group a cycle, drops zero-length blocks, splits
+the group into pieces, and applies one piece a cycle to the carried run. It hands at most
+one run a cycle to the run writer, so a group that splits into several pieces holds the
+lanes for as many cycles. It tracks the packed byte position and ends the commit with RANGE
+when the position reaches 2^24 or a lane flags overflow, and then stops the walker.
+
+The carried-run update is the critical step. The expected next base X is kept in a register
+and advanced with the run, the 48-bit compare, the stride and length compares and the
+extended count are computed in parallel, and the compare result only selects. Merging and
+folding within the group happen in the stages before it.
+
+IOV cache
+~~~~~~~~~
+
+Runs of one type are contiguous from the first run of their span. Run index r lies in bank
+r[2:0], row r[10:3]. Each bank holds a run macro (256x128) and a run-start macro (256x32,
+owner handle and packed byte position), addressed together.
+
+The IOV cache (``u_iov``) contains these parts:
+
+* The run writer takes one run a cycle from the coalescer. At a commit's first item (a run
+  or the finish marker) it takes the lowest free handle and the largest free span, waiting
+  until the span tree is current and no invalidation is still freeing chunks. It writes
+  run n of the commit at the span's first run plus n, with the run start (owner = handle,
+  position). A run that does not fit the span, or a commit with no free handle, ends with
+  FULL.
+* The allocator keeps a free map of 256 chunks of 8 runs in flops. A pipelined tree over
+  the map finds the largest free span, the lowest-numbered one among equals, and is current
+  5 cycles after a change. Allocation and freeing share one update port, allocation first.
+* The handle table holds 256 valid bits and 256 first chunks in flops. The four ports read
+  them directly, and a two-level search of 16 gives the lowest handle that is not valid.
+* The directory macro (256x32) holds each handle's first run and run count. It has one
+  port, shared in this priority: the commit's directory write, then an invalidation's read,
+  then port misses in round robin starting after the last port granted.
+* The invalidator and the core registers (INVALIDATE, STATUS, ERRORS) sit at the core end
+  of the APB crossing.
+
+At the finish marker the run writer completes the commit. On OK, in the completion cycle,
+the directory entry is written, the handle's first chunk and valid bit are set, ceil(runs/8)
+chunks are marked allocated, the handle is broadcast to the ports, and ``desc_done_valid``
+pulses with the handle and status. On an error nothing more is written and
+``desc_done_handle`` is 0. A type with no runs commits with run count 0 and takes no
+chunk, even when the cache is full.
+
+Handles are chosen by the engine, so a handle is never committed twice while valid.
+
+An invalidation through the APB checks the handle's valid bit, clears it and broadcasts the
+handle to the ports, which drop a matching cached entry and turn every accepted request for
+that handle that has not yet read its bank and resolved its run count into an error
+segment. Four cycles later, when every bank read issued before the broadcast has left the
+banks, the directory entry is read and the handle's chunks are freed. An invalidation of a
+handle that is not valid does nothing. The APB access completes once the valid bit is
+clear, and a commit that reaches the run writer while chunks are still being freed waits for
+them. A core reset clears every valid bit and marks every chunk free in one cycle, so the
+directory macro needs no clearing.
+
+Crossbar
+~~~~~~~~
+
+For each bank the crossbar (``u_xbar``) grants one access a cycle: the run writer whenever it
+writes that bank, otherwise one requesting port in round robin starting after the last port
+granted. The granted row drives both macros of the bank in the same cycle. The bank read
+register captures the macro output in the next cycle, because the macro holds read data for
+one cycle only, and in the cycle after that puts it onto the granted port's 160-bit read bus
+(128-bit run and 32-bit run start) through an AND-OR. The read bus runs east along the bank
+row with no register on it. A port that is not granted keeps its request and is arbitrated
+again in the next cycle.
+
+DMA ports
+~~~~~~~~~
+
+A request names a handle and a run index relative to the handle's first run. The port
+answers with the run's blocks as segments (address, length, packed byte position), one a
+cycle, with ``seg_last`` on the last. Segment i of a run has address base + i*stride, the
+run's length, and position + i*length. An invalid handle, a run index at or past the
+handle's run count, a run-start owner that differs from the handle, or an invalidation of
+the handle before the bank read and the count check gives one segment with ``seg_error`` and
+``seg_last`` and zero data. Each port answers its requests in order.
+
+Each port (``u_dma_port[p]``) takes a request into its pin register and a queue of three.
+The head of the queue reads the handle's valid bit and first chunk from flops and checks the
+run index against the port's one cached directory entry. On a miss it asks for the directory
+port, and the bank read goes ahead while the count check waits for the directory. The index
+register holds the absolute run index and asks the crossbar for the bank. Each port keeps a
+run FIFO of 5 entries, one for every read in flight, and issues a bank read only with a free
+entry. The segment register loads a run from the read bus, bypassing the FIFO when it is
+empty, or from the FIFO, and expands it into segments.
+
+APB slave
+~~~~~~~~~
+
+The APB slave (``u_apb``) runs on ``pclk``. It answers ID and CONFIG itself, with no wait
+state, and passes every access at 0x100 and above to the core registers through a four-phase
+handshake. It sees the core reset through its own two-flop synchronizer. A core access that
+starts while it sees the core in reset, or that is waiting when the core reset reaches it,
+completes with ``apb_slverr``. Before raising a new request it waits for the previous
+acknowledge to fall. The register map is in the interface notes.
+
+Pipeline and cycle counts
+-------------------------
+
+Commit overhead
+~~~~~~~~~~~~~~~
+
+A one-level type costs one cycle a group plus a fixed overhead from the last beat to the
+completion. We cap the overhead at 40 cycles so that the locked goal of 1.05 cycles per
+lane-block holds at every ``LANES`` up to 7 (design review, R12). The budget by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - planned
+     - budget
+   * - ingest: last beat registered, written to the node buffer, commit start
+     - 2
+     - 3
+   * - root node read: address, macro read, node register
+     - 3
+     - 4
+   * - child node read, for the child's extent and dense flag
+     - 3
+     - 4
+   * - frame setup on the walker's multiplier (byte stride, lane bases, group step)
+     - 4
+     - 6
+   * - finish marker after the last group
+     - 1
+     - 2
+   * - lane stages
+     - 3
+     - 3
+   * - coalescer stages (pair compares, pieces, carried run, run register)
+     - 4
+     - 6
+   * - run writer: last run and finish marker, bank write
+     - 3
+     - 5
+   * - directory write, valid bit, first chunk and chunk map
+     - 2
+     - 4
+   * - completion register (``desc_done_valid``)
+     - 1
+     - 3
+   * - total
+     - 26
+     - 40
+
+A child index of 0 needs no child read. Groups issue at one a cycle behind the frame setup,
+so the 6,000-block strided vector of the requirements commits as one run in
+ceil(6000/LANES) + overhead cycles: at most 1,040 at six lanes (1.040 cycles per
+lane-block) and 898 at seven (1.048).
+
+Indexed types
+~~~~~~~~~~~~~
+
+An indexed type of 32-bit displacements issues one group a cycle at every ``LANES`` up to
+7, since the list reader delivers eight displacements a read and carries four. With
+per-block lengths it delivers four slots a read, so a group takes ceil(LANES/4) cycles. An
+irregular list writes one run a cycle out of the coalescer, and the lanes stall while a
+group splits into several runs, so such a type commits in about one cycle a run plus the
+overhead.
+
+Nested types
+~~~~~~~~~~~~
+
+The throughput goals cover one-level types. For a nested type the walk takes at most
+
+    G + P1 + 8*P8 + Q + 40 cycles,
+
+where G is the number of groups issued, P1 the pushes of a further instance of the child of
+a vector or contiguous frame (one cycle each, adders only), P8 every other push (child node
+read, walker multiplier and the push itself, at most 8 cycles), and Q the number of pops
+(one each). The root's own setup and finish lie within the 40 cycles. An indexed list with
+per-block lengths adds its extra group cycles. A skipped empty instance costs nothing.
+
+As an example, a vector of 100 rows, each a non-dense vector of 50 doubles with stride 2,
+at six lanes: G = 100 * ceil(50/6) = 900, one slow push, 99 fast pushes and 100 pops, so
+at most 900 + 99 + 8 + 100 + 40 = 1,147 cycles.
+
+DMA latency
+~~~~~~~~~~~
+
+Counted in ``clk`` edges from the edge that accepts the request (edge 0), with no conflict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after edge
+     - step
+   * - 0
+     - pin register
+   * - 1
+     - queue head: valid bit and first chunk from flops, cached entry compared, directory
+       asked on a miss, absolute index formed
+   * - 2
+     - index register: bank request, arbitration, macro address and enable
+   * - 3
+     - macro read data
+   * - 4
+     - bank read register drives the port's read bus across the row (about 525 ps at SS)
+   * - 5
+     - segment register: ``seg_valid`` with the first segment
+
+The first segment is valid 5 cycles after acceptance for a hit or a miss of the cached
+entry, because the run count is checked against the directory while the bank is read. A
+miss granted the directory port in its first cycle resolves a cycle early, and each cycle
+it waits beyond the first delays its first segment by one. Four ports that miss at once
+therefore see 5, 5, 6 and 7 cycles. A bank read that loses arbitration delays the
+first segment by one cycle for every cycle lost. Waits for the directory port and lost
+arbitration are conflicts.
+
+With ``seg_ready`` held high, a port that requests one-segment runs from a bank of its own
+takes a request and returns a segment every cycle, so four ports on four banks give four
+segments a cycle while no commit writes those banks.
+
+Clocks
+------
+
+``clk`` (847 ps) clocks everything but the APB slave, which runs on ``pclk`` (10 ns,
+asynchronous to ``clk``). The targets are at SS, 0.63 V, 100 C with OCV, with 25 ps of setup
+and 8 ps of hold uncertainty. In scan shift both clocks run at 10 ns.
+
+Clock gates (ICG behind the wrapper ``dtfe_clock_gate``) sit on the stack frames, the lane
+and coalescer stages, the crossbar read registers and the port registers. The wrapper ORs
+the synchronized core reset into the enable, so every gated register sees clock edges
+during reset, and its test enable (``scan_en``) passes the clock in shift. The macros use
+their own chip enables, which are held low in reset and in test mode.
+
+The crossings between the two clocks are listed below. Every synchronizer is a two-flop
+``dtfe_sync``. The command and data registers at both ends have no reset. Each loads once
+a transfer, before the level that tells the other side to sample it (the request or the
+acknowledge) rises, and holds until that level falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - kind
+   * - ``core_request``
+     - ``pclk`` to ``clk``
+     - four-phase request level
+   * - ``core_write``, ``core_address``, ``core_write_data``
+     - ``pclk`` to ``clk``
+     - held by the handshake
+   * - ``core_acknowledge``
+     - ``clk`` to ``pclk``
+     - four-phase acknowledge level
+   * - ``core_read_data``, ``core_error``
+     - ``clk`` to ``pclk``
+     - held by the handshake
+   * - ``core_in_reset``
+     - ``clk`` to ``pclk``
+     - level, the core's synchronized reset
+   * - ``rst_n``, ``presetn``
+     - pins to each domain
+     - asynchronous assertion, synchronized release
+
+Resets
+------
+
+Each reset is asserted asynchronously at its synchronizer (``dtfe_reset_sync``), released
+through two synchronizing stages, and passed through two more plain stages, so that both
+assertion and release reach the logic on a clock edge. Without those stages an assertion
+near an edge could reach the enable of one register and miss another's. The synchronizer's
+first two flops are the only ones with an asynchronous reset, because ASAP7's scan flops
+have none. Every control register takes a synchronous reset from the output, while
+registers that only hold data behind a valid bit need none. The ready outputs are gated by
+the output, so no port accepts a transfer while its logic is in reset.
+In test mode the output is held released.
+
+Counted in edges of the domain's clock, the output asserts after the second edge that
+follows the falling reset pin, and registers clear at the third. After the pin rises, the
+output releases after the fourth edge (the fifth if the release meets the first edge too
+closely), so the fifth edge is the first functional one.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset (``rst_n``) clears every handle valid bit, the free map, the walker, the
+lanes, the coalescer, the run writer, the crossbar and the ports, and ends any commit
+without a completion. A partly received descriptor is dropped, and the next beat after the
+reset is taken as a header. Requests in flight are dropped without segments. The macros
+keep their contents, which nothing reads until a new commit rewrites them, because every
+valid bit is clear. The APB slave completes a core access that meets the reset with
+``apb_slverr``, and an invalidation cut short by it needs no repeat, since every handle is
+invalid afterwards. The counters in ERRORS restart from zero, and STATUS shows no valid
+handle and 256 free chunks.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset (``presetn``) clears the APB slave only. The core, its types and its counters
+are untouched. An invalidation whose request had risen before the reset reached the slave
+is carried out in the core, because the request stays high for at least one ``pclk`` cycle,
+long enough for the core to see it and load its command registers. One whose request had
+not risen is not carried out. After the reset the slave waits for the core's acknowledge to
+fall before it raises a new request.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Both clocks must run during either reset. The minimum lengths, in cycles of a running
+clock, are:
+
+* ``presetn`` low for at least 8 ``pclk`` cycles. The slave's request falls at the third
+  edge after the pin falls. The core sees the fall within 3 ``clk`` cycles and drops its
+  acknowledge a cycle later, and the slave's synchronizer shows that within 3 more
+  ``pclk`` edges. The handshake is therefore idle about 7 ``pclk`` cycles after the pin
+  falls, and the slave is released 4 edges after the pin rises, so 8 cycles leave a margin
+  of 5.
+* ``rst_n`` low for at least 8 ``clk`` cycles and at least 5 ``pclk`` cycles, which is 60
+  ``clk`` cycles at the nominal clocks. The core needs 2 ``clk`` edges to assert. The slave
+  then needs up to 3 ``pclk`` edges to see the reset and one more to end its waiting
+  access and drop its request, and the core must see that request fall (3 ``clk`` cycles)
+  before it leaves reset. Over the same time every core register has been cleared many
+  times.
+
+The two resets may be asserted together, in any order and overlap. After power-up both
+must be asserted, because the crossing's synchronizers and command registers have no reset.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 1.6 wide by 1 high and never grows. Its area follows from the cell area at
+61% standard-cell utilization (cell area over core area less macro area):
+
+    A_core = A_macros + A_cells / 0.61
+
+The 21 macros cover 17,205 um2. The planning estimate of 80,000 cells at 0.12 um2 gives
+A_cells = 9,600 um2, so A_core = 17,205 + 15,738 = 32,943 um2, and W = sqrt(1.6 * A_core) =
+229.6 um by H = 143.5 um. We plan with a core of 230 x 144 um (33,120 um2). At RTL freeze the
+outline is recomputed from the cell area that synthesis measures, which the trial
+synthesis run record gives, and then fixed for both revisions. The final revision's logic
+(about 8% more, nearly all in the ingest's decode) must fit the same outline, at about 66%.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+     - instances
+     - place
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,236
+     - runs, ``u_iov/u_run_bank0`` to ``7``
+     - bank row, south edge, pairs facing a channel
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+     - 2,809
+     - run starts, ``u_iov/u_start_bank0`` to ``7``
+     - bank row, stacks of two, facing a shared channel
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351
+     - handle directory, ``u_iov/u_directory``
+     - band, north edge, next to the port block
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4
+     - 2,809
+     - node buffer
+     - band, north edge, in a row near the ingest
+   * - total
+     -
+     - 21
+     - 17,205
+     -
+     -
+
+The macros block M1 to M4 and carry their power pins on M4.
+
+Regions
+~~~~~~~
+
+We keep a ledger of two regions. The row strip runs along the south edge from the west end
+to the DMA port block and is 85 um high (the 84-um run macros and a 1-um halo). The band
+holds everything north of it, and the DMA port block takes the full height of the east
+edge. The port block is 22 um wide, which leaves the band at the design review's 73% and
+gives the row's channels room under 70%.
+
+From the west, the row holds four bank pairs. In a pair the two run macros face a shared
+channel, one of them mirrored, and the channel holds both banks' read registers, the AND-OR
+onto the read buses, the write muxes and the hold buffers on the macro inputs. The eight
+run-start macros stand in four stacks of two. In two places along the row two stacks face
+each other across a channel, which holds the run-start read registers of four banks, and
+each of these stacks has its back to the back of a run macro. That makes six channels with
+1-um halos on their twelve faces, and 1 um at the port block. Macro backs abut.
+
+.. list-table:: Region ledger, base revision (cell areas are the design review's estimates)
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - area
+     - macros
+     - halos
+     - free
+     - cells
+     - utilization
+   * - row strip
+     - 208 x 85
+     - 17,680
+     - 14,045
+     - 1,300
+     - 2,335
+     - 1,500
+     - 64%
+   * - band
+     - 208 x 59
+     - 12,272
+     - 3,160
+     - 243
+     - 8,869
+     - 6,450
+     - 73%
+   * - port block
+     - 22 x 144
+     - 3,168
+     - 0
+     - 0
+     - 3,168
+     - 1,850
+     - 58%
+   * - core
+     - 230 x 144
+     - 33,120
+     - 17,205
+     - 1,543
+     - 14,372
+     - 9,800
+     - 62% (68% of free)
+
+The design review's cell estimates add up to 9,800 um2, a little above the 9,600 um2 of the
+outline's estimate, and the core's 62% is reckoned as for the outline (cells over core less
+macros).
+
+The row's free width is 208 - 167.2 (macro widths) - 13 (halos) = 27.8 um, or 2,335 um2 of
+channel. At 70% the channels need 2,143 um2, which leaves 2.3 um of row width in hand at
+the estimate. In the final revision the band takes about 770 um2 more by the ingest and
+reaches about 81%, and the core about 66%. The trial placement's congestion map and
+legalization displacement decide whether the band holds that. If it cannot hold the final
+revision at 61% overall, the team shows that with placement evidence before RTL freeze.
+The placed figures replace the estimates in the run record of the trial placement.
+
+The band is arranged in data-flow order from west to east: the ingest by the west-edge
+pins, the node buffer macros in a row against the north edge, the walker, the lanes side by
+side, the coalescer and run writer over the middle of the row, and the directory macro
+against the north edge next to the port block. The ingest keeps room for the final
+revision's decode beside it, since pins and macros never move.
+
+Tracks
+~~~~~~
+
+The macros block M1 to M4, so over the row only M5 and M7 run north-south and only M6 runs
+east-west. M6 therefore carries the four read buses and has no power strap over the row.
+The run writer's bus and the request and grant lines run in the band and drop into the
+channels on M5 and M7.
+
+.. list-table:: Track ledger over the row strip (84 um high, 208 um long)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch (nm)
+     - tracks
+     - use over the row
+   * - M1 to M4
+     - alternating
+     - 36 to 48
+     - blocked
+     - channels only
+   * - M5
+     - north-south
+     - 48
+     - 4,333
+     - power straps (about 170 tracks), drops into the channels
+   * - M6
+     - east-west
+     - 64
+     - 1,312
+     - four read buses, 640 tracks (49%), clock and channel-to-channel
+   * - M7
+     - north-south
+     - 64
+     - 3,250
+     - drops into the channels, power via stacks
+   * - M8
+     - east-west
+     - 80
+     - 1,050
+     - power only
+   * - M9
+     - north-south
+     - 80
+     - 2,600
+     - power only
+
+Over the band (59 um high) the east-west layers offer M2 (1,639 tracks, mostly pin
+access), M4 (1,229) and M6 (921, less the straps). The widest east-west flows there are the
+lane jobs (129 bits a lane, 774 at six lanes), the node buffer's 256-bit read data and the
+run writer's 172-bit bus. The trial global route's M6 usage over the row goes into its run
+record.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - layers
+   * - descriptor stream
+     - west, band part (59 um)
+     - 270
+     - M4 and M6
+   * - DMA ports 0 to 3
+     - east, full height
+     - 484
+     - M4 and M6
+   * - APB, scan, ``test_mode``
+     - north
+     - 103
+     - M5 and M7
+   * - ``clk``, ``rst_n``
+     - north, near the centre
+     - 2
+     - M5 or M7
+
+Power grid
+----------
+
+The grid is designed from the current at SS. The macros draw 41.1 mW (8 x 3.0 + 4 x 1.8 +
+9 x 1.1 mW) and the logic is expected at 30 to 50 mW, so the block draws 113 to 145 mA at
+0.63 V. The limit is 3% of the supply on each rail, 18.9 mV. The block is one flat level,
+so the whole 3% is spent inside it, measured from its M9 pins, and the chip's drop to those
+pins is the chip's own share.
+
+We design for 50 mW of logic. Over 9,800 um2 of cells that is 8.1 uA per um2 of cell, and
+6.6 uA/um2 of area in the band at the final revision's 81%, which we use everywhere (J).
+The macros draw less per area (3.4 to 5.0 uA/um2).
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch per net (um)
+     - where
+   * - M1 and M2
+     - 0.018
+     - 0.54
+     - every row, followpin rails
+   * - M5
+     - 0.12
+     - 10.8
+     - whole core, and at least two straps per net over each macro's M4 pins
+   * - M6
+     - 0.288
+     - 10.8, between the M8 straps
+     - band and port block only
+   * - M8
+     - 1.0
+     - 10.8
+     - whole core
+   * - M9
+     - 1.0
+     - 21.6
+     - whole core, the block's power pins
+
+The drop on each level follows from a line of resistance r per um that carries i per um and
+is fed at both ends a distance P apart, which drops r*i*P^2/8 at its middle. The layer
+resistances are the platform's correlated values for M1 to M7 and its extraction rules for
+M8 and M9. Via stacks are taken at two cuts a level under the M5 straps and eight cuts a
+level above them. In the band the M6 straps lie midway between the M8 straps and reach M9
+through via stacks where it crosses them, so an M5 strap there is fed every 5.4 um. The chip
+feeds the M9 straps along their length from above, so M9 adds little and is left out.
+
+.. list-table:: Static drop estimate, worst path (row channels)
+   :header-rows: 1
+
+   * - level
+     - r (ohm/um)
+     - i
+     - span (um)
+     - drop (mV)
+   * - M1 and M2 rails in parallel
+     - 27.9
+     - J x 0.54 um = 3.6 uA/um
+     - 10.8
+     - 1.5
+   * - rail to M5 vias (V2 to V4)
+     - 
+     - 38 uA a crossing
+     - 
+     - 0.9
+   * - M5 strap
+     - 3.9
+     - J x 10.8 um = 71 uA/um
+     - 10.8 (5.4 in the band)
+     - 4.0 (1.0)
+   * - M5 to M8 vias (V5 to V7)
+     - 
+     - 0.77 mA a crossing
+     - 
+     - 2.7
+   * - M8 strap
+     - 0.34
+     - J x 10.8 um = 71 uA/um
+     - 21.6
+     - 1.4
+   * - M8 to M9 vias (V8)
+     - 
+     - 1.5 mA a crossing
+     - 
+     - 1.2
+   * - total
+     -
+     -
+     -
+     - 11.7 (8.7 in the band)
+
+That leaves about 7 mV of the 18.9 mV limit. These figures are estimates and rest on the
+macros' abstract power figures. The static IR analysis of the routed layout gives the
+measured drop in its run record.
+
+Scan
+----
+
+The design has full scan with nine chains: chains 0 to 7 on ``clk`` (``scan_in[7:0]`` to
+``scan_out[7:0]``) and chain 8 on ``pclk`` (``scan_in[8]`` to ``scan_out[8]``). The ``clk``
+chains are balanced to within one flop of each other, ceil(N/8) or floor(N/8) flops for N
+scan flops on ``clk``, which the synthesis run record gives. Chains are ordered by
+placement. Balancing is per clock, because nine chains cannot balance within one flop
+across two clocks of very different flop counts.
+
+The flops of every ``dtfe_reset_sync`` and ``dtfe_sync`` stay out of the chains, and no
+chain starts or ends on one. ASAP7's scan flop has only an inverted output, so a chain of L
+flops inverts the shifted data when L is odd, and the shift simulation allows for it.
+``scan_en`` gets its own buffer tree.
+
+In shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, the clock gates
+pass the clock, the synchronized resets are held released, and the macros' chip enables
+are held low. In functional mode both are 0.
+
+Revisions
+---------
+
+The base RTL is frozen at RTL freeze. The final revision adds the subarray kind (4), which
+the base rejects with FORMAT. A subarray expands at decode into up to three vector levels
+and a start offset, in C or Fortran order, so the final revision checks the depth (16
+frames) and the entry count (512) after expansion. It reads the base's floorplan (outline,
+pins, macros and grid) and must place its macros and pins exactly where the base has them.

@@ -1,0 +1,273 @@
+Datatype flattening engine: design review
+=========================================
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in
+it and worked concrete cases through it. The first review found R1 to R20, the second S1 to
+S6. Every finding is fixed in the specification. The table gives the failing case, its
+severity, the fix and the test or run that covers it.
+
+Bench runs are named by the plusargs of the top testbench (``+test=workload``,
+``+test=resets``, ``+test=review``, ``+test=errors``, ``+test=cases2``). All five are planned
+and the testbench is being written. Model tests are named by their place in the model's
+test file, and a parametrized test with a case name runs that case of the project's type
+cases. Runs of the flow are named by their record. The result column is filled in as the
+tests and runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 25 7
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - Commit a 4-run type A and keep it, then commit, use and invalidate a 100-run type over
+       and over. A ring reclaimed in commit order keeps its tail on A, and after 21 rounds
+       every commit fails as full with 2,044 runs free.
+     - serious
+     - The ring is replaced by a map of 256 chunks of 8 runs in flops. A commit starts at
+       the largest free span.
+     - ``+test=review`` (over 2,048 runs pass around a long-lived type with no false FULL);
+       tests/test_model.py::test_long_lived_type_does_not_block_the_cache
+     - not run
+   * - R2
+     - Commit X, Y, Z as handles 0, 1, 2, invalidate 1, and commit W, which takes handle 1
+       and rewrites its link in the chain. Invalidating 0 then moves the tail past Z's live
+       runs, and later commits overwrite them with no error.
+     - serious
+     - No chain. Chunks are freed per handle once every read issued before the invalidation
+       has left the banks.
+     - ``+test=review`` (invalidate a middle handle, re-commit into it, invalidate the
+       oldest, read back every valid type);
+       tests/test_model.py::test_reused_middle_handle_keeps_every_valid_type
+     - not run
+   * - R3
+     - Port 0 caches handle 3 (runs 0 to 9). Handle 3 is invalidated and re-committed with
+       4 runs elsewhere. Request (3, 2) reads the old run and (3, 5) passes the stale count.
+     - serious
+     - Commits and invalidations broadcast their handle, and the ports drop a matching
+       entry. Each port checks the run start's owner.
+     - ``+test=review`` (that sequence on every port);
+       tests/test_model.py::test_reused_handle_serves_its_new_runs
+     - not run
+   * - R4
+     - The APB slave raises the request to invalidate handle 37, and ``presetn`` asserts
+       1 ns later and clears the data register. The core sees the request and invalidates
+       handle 0. In the other direction a read returns reset values with OKAY.
+     - serious
+     - The command and data registers at both ends of the crossing have no reset and load
+       only as the request rises.
+     - ``+test=resets`` (``presetn`` in each of the first three ``clk`` cycles after the
+       request rises, ``rst_n`` during the acknowledge)
+     - not run
+   * - R5
+     - Port 2 holds a segment under backpressure behind a closed clock gate when ``rst_n``
+       asserts. No edge reaches the register and ``seg_valid`` is still 1 after the reset.
+       Lane valid bits do the same and put phantom blocks into the next commit.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into its enable. The minimum reset
+       length is given in cycles of a running clock.
+     - ``+test=resets`` (reset in mid-traffic with outputs held by backpressure, first
+       transfer after the reset checked)
+     - not run
+   * - R6
+     - A 2^24-byte contiguous type stores run length 0. A column of a 65,536 x 65,536
+       double matrix wraps the 32-bit running displacement at i = 32,768 and lands 32 GiB
+       low. A byte stride of 2^32 truncates to 0 and folds every block onto one address.
+     - serious
+     - A packed size of 2^24 or more is RANGE. Accumulated values are 48 bits with
+       per-lane bases. A fold needs a difference that fits a signed 32-bit stride. A 48-bit
+       overflow is RANGE.
+     - tests/test_model.py::test_case_folding with contiguous_block_of_2_to_the_24,
+       packed_size_of_2_to_the_24, column_of_a_65536_square_double_matrix,
+       byte_stride_of_2_to_the_32 and offset_beyond_48_bits;
+       tests/test_model.py::test_column_reaches_beyond_4_gib_without_wrapping;
+       tests/test_model.py::test_difference_of_2_to_the_31_starts_a_new_piece;
+       ``+test=errors`` and ``+test=cases2`` (the same cases on the RTL)
+     - not run
+   * - R7
+     - A struct of an int at byte 0 and a vector at byte 8 needs two children and a byte
+       displacement that is no multiple of the child extent. An indexed type with its own
+       length per block (a lower triangle) has nowhere to keep the lengths.
+     - serious
+     - Struct member entries (child, block length, byte displacement) and 64-bit list slots
+       with lengths for indexed nodes.
+     - tests/test_model.py::test_case_flattening with struct_int_and_vector and
+       indexed_lower_triangle; ``+test=cases2``
+     - not run
+   * - R8
+     - vector(2, 2, 4, column) over an 8 x 8 double matrix should give columns 0, 1, 4 and
+       5. A single byte stride gives 0 and 4 and two columns past the matrix.
+     - serious
+     - Two increments in the frame (within a block, between blocks) and the dense flag for
+       children that are one block.
+     - tests/test_model.py::test_case_flattening with matrix_columns_0_1_4_5;
+       ``+test=cases2``
+     - not run
+   * - R9
+     - The row strip has 5,334 um2 free but only about 1,500 um2 of bank cells belong
+       there, so the band carries 77 to 81% in the base and up to 89% in the final
+       revision. Channels at the stock 2-um halo were full and the row had 2.7 um of slack.
+     - serious
+     - DMA port block at the east edge, channels sized to their contents with 1-um halos,
+       run-start stacks back to back, a two-region ledger, and the band's routability shown
+       at placement before RTL freeze.
+     - trial placement run (ledger, congestion map and legalization displacement in its
+       record)
+     - not run
+   * - R10
+     - A port's first request for a handle misses its cached entry. With the directory read
+       and a bus register in the row, the first segment came in cycle 8. A register part-way
+       along the bus also merges two banks' data in one cycle.
+     - serious
+     - No register on the bus, the run FIFO bypassed when empty, and the first chunk of
+       every handle in flops. The first segment comes 5 cycles after a hit or a miss.
+     - ``+test=workload`` (``FIGURE dma_latency_cycles`` over first requests, which miss,
+       and repeats, which hit)
+     - not run
+   * - R11
+     - Only M6 runs east over the macros, since M5 and M7 are vertical and M1 to M4 are
+       blocked. The plan asked 890 tracks of 1,312, and about 110% with stock straps and
+       routing adjustments.
+     - serious
+     - M6 is kept free of straps over the row, the writer's bus and the request lines run in
+       the band, and the floorplan keeps a track ledger by layer.
+     - trial global route (M6 usage over the row in its record)
+     - not run
+   * - R12
+     - At seven lanes the plan's 50 cycles of commit overhead miss the locked vector goal
+       (908 x 7 / 6000 = 1.059).
+     - minor
+     - At most 40 cycles from the last beat to the completion, itemized by stage.
+     - ``+test=workload`` (``FIGURE vector_commit_cycles`` at the package's six lanes). Seven
+       lanes are not run on the RTL, and the specification derives 1.048 for them.
+     - not run
+   * - R13
+     - Four directory misses at once wait up to 3 cycles for the one directory port.
+     - minor
+     - Waits for the directory port count as conflicts (Datatype flattening engine:
+       interface, DMA ports). S2 later removed most of the wait.
+     - ``+test=review`` (four ports miss at once)
+     - not run
+   * - R14
+     - The kit's SRAM models OR a write into the old word and start at X, so handle reuse
+       and wrap fail in simulation.
+     - minor
+     - The testbench uses the project's write-replace model behind each SRAM wrapper.
+     - every bench run, ``+test=review`` in particular (runs rewritten after reuse)
+     - not run
+   * - R15
+     - A freed slot could be rewritten while a read of it retries after losing arbitration.
+     - minor
+     - The owner check, and chunks freed only after the reads in flight have drained.
+     - ``+test=review`` (invalidate under bank conflicts and re-commit at once)
+     - not run
+   * - R16
+     - In the final revision a subarray at level 15 needs 18 frames, and expansion can pass
+       512 entries.
+     - minor
+     - Depth and entry count are checked after expansion.
+     - the final revision's bench, planned with the final RTL drop; in the base,
+       tests/test_model.py::test_case_flattening with subarray_in_the_base_revision
+       (FORMAT)
+     - not run
+   * - R17
+     - A 2-bit kind leaves no code with which the base can reject the subarray.
+     - minor
+     - A 3-bit kind. Unused codes and spare bits must be zero.
+     - tests/test_model.py::test_case_flattening with kind_5, kind_5_child,
+       subarray_in_the_base_revision, spare_node_bit, spare_member_bit, spare_slot_bit and
+       per_block_flag_on_a_vector; ``+test=errors``
+     - not run
+   * - R18
+     - Folding within a group makes the run list depend on ``LANES``, so a model that folds
+       block by block disagrees with the RTL.
+     - minor
+     - The model folds by groups exactly as the RTL does, and the indexed bench type is
+       defined by its run count.
+     - tests/test_model.py::test_folding_follows_the_lane_groups;
+       tests/test_model.py::test_case_folding (two to seven lanes); ``+test=workload``
+       (``FIGURE indexed_cycles_per_run``)
+     - not run
+   * - R19
+     - At seven lanes a group can need list elements from three entries, which one read of
+       two entries cannot give.
+     - minor
+     - A carry register of four displacements in the list reader.
+     - tests/test_model.py::test_irregular_indexed_type_gives_one_run_a_block (two to seven
+       lanes); ``+test=workload`` at six lanes. Seven lanes are not run on the RTL.
+     - not run
+   * - R20
+     - Nine chains cannot balance within one flop across two clocks.
+     - minor
+     - Chains are balanced per clock: eight on ``clk``, one on ``pclk``.
+     - scan shift simulation through every chain (planned); the floorplan and scan check in
+       CI (chain lengths)
+     - not run
+   * - S1
+     - Dense meant one contiguous block per instance, which a struct of a 4-byte and a
+       1-byte member (extent 8) satisfies. A vector of such structs then went to the lanes
+       in blocks of m*8 bytes, so the padding was packed and every position after it was
+       wrong.
+     - serious
+     - Dense now means one block at displacement zero whose length equals the extent.
+       Padded types are walked instance by instance.
+     - tests/test_model.py::test_case_flattening with contiguous_padded_struct,
+       vector_of_padded_struct and vector_of_dense_struct; ``+test=cases2``
+     - not run
+   * - S2
+     - After a commit's broadcast every port misses its cached entry. Four ports that miss at
+       once waited for the directory before the bank read, and the last saw up to 9 cycles
+       on a request that the DMA engines count as free of conflict.
+     - serious
+     - The first chunk of every handle is kept in flops, so the bank read starts without the
+       directory, and the run count is checked against the directory in parallel. Four
+       misses at once now see 5, 5, 6 and 7 cycles.
+     - ``+test=review`` (four ports miss at once, each within 7 cycles); ``+test=workload``
+       (``FIGURE dma_latency_cycles``)
+     - not run
+   * - S3
+     - A request is looked up and then stalls on bank conflicts. Its handle is invalidated
+       and re-committed, and the stalled request reads the new type's run at its old index,
+       whose owner matches, and returns a wrong run.
+     - serious
+     - The invalidation broadcast turns every accepted request for the handle that has not
+       read its bank and resolved its run count into an error segment.
+     - ``+test=review`` (invalidate and re-commit while requests for the handle are held by
+       bank conflicts)
+     - not run
+   * - S4
+     - Two nested vectors of 2^24-1 instances over an empty child push 2^48 empty frames, so
+       the commit never ends in practice.
+     - serious
+     - The walker marks empty nodes in a 512-bit flag array and skips their later instances
+       and the rest of the frame. A limit of 2^30 steps ends any walk with RANGE.
+     - tests/test_model.py::test_nested_vectors_over_an_empty_child_finish_at_once;
+       tests/test_model.py::test_empty_member_does_not_hide_the_next_member;
+       tests/test_model.py::test_empty_child_skips_the_rest_of_its_frame_without_reading_it;
+       tests/test_model.py::test_step_limit_ends_a_walk_of_many_zero_length_groups;
+       ``+test=cases2`` (the nested empty type, with its cycle count)
+     - not run
+   * - S5
+     - The plan did not say how a commit's handle is chosen. Named by the command processor,
+       it could be a handle that was still valid or still freeing its chunks, and the commit
+       would overwrite that directory entry while ports read it.
+     - serious
+     - The engine chooses the handle: the lowest one that is not valid, once no
+       invalidation is still freeing chunks. ``desc_done_handle`` reports it.
+     - ``+test=review`` (reported handles against the model's, right after invalidations
+       too); tests/test_model.py::test_full_when_no_handle_is_free
+     - not run
+   * - S6
+     - The reset synchronizer's output asserted asynchronously. A reset that fell near an edge
+       reached one register's reset or clock-gate enable in time and missed another's, so a
+       pointer cleared while its valid bit stayed.
+     - serious
+     - Two more plain stages after each reset synchronizer, so that assertion also reaches
+       the logic on a clock edge.
+     - ``+test=resets`` (both resets at random phases and at their minimum length, from a
+       random start state); the sign-off clock-domain crossing check
+     - not run
