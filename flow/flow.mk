@@ -1,0 +1,50 @@
+include tools/tools.mk
+PYTHON ?= /usr/bin/python3
+include flow/config.mk
+
+export RESULTS_DIR ?= build/dtfe
+export REPORTS_DIR ?= $(RESULTS_DIR)/reports
+export LOG_DIR ?= $(RESULTS_DIR)/logs
+RTL_FILES ?= rtl/dtfe_pkg.sv $(filter-out rtl/dtfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/macros.tcl flow/taps.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/ledger.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/libraries.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/ledger.tcl flow/timing_by_unit.tcl \
+  $(POST_PLACE_TCL)
+
+.PHONY: synth floorplan place check-floorplan picture FORCE
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, not their dates: each stamp holds
+# the inputs' hashes and is rewritten only when they differ.
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/config.mk
+FLOORPLAN_INPUTS = $(SDC_FILE) $(FLOORPLAN_SCRIPTS) flow/config.mk
+PLACE_INPUTS = $(PLACE_SCRIPTS) flow/config.mk
+
+$(RESULTS_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+synth: $(RESULTS_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/floorplan.odb
+place: $(RESULTS_DIR)/placed.def
+
+$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.inputs
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(SYNTH) $(RESULTS_DIR) $(SDC_FILE) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 || (tail -30 $(LOG_DIR)/synth.log; false)
+	$(PYTHON) flow/unit_counts.py $@ > $(REPORTS_DIR)/synth_units.txt
+
+$(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/floorplan.inputs
+	$(PNR) flow/floorplan.tcl > $(LOG_DIR)/floorplan.log 2>&1 || (tail -30 $(LOG_DIR)/floorplan.log; false)
+
+$(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/place.inputs
+	$(PNR) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || (tail -30 $(LOG_DIR)/place.log; false)
+
+check-floorplan: $(RESULTS_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/placed.def
+
+picture: $(RESULTS_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1

@@ -1,0 +1,4 @@
+source flow/libraries.tcl
+read_lefs
+read_def $::env(RESULTS_DIR)/placed.def
+save_image -resolution 0.1 $::env(RESULTS_DIR)/placed.png
