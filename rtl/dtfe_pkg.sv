@@ -2,7 +2,7 @@
 package dtfe_pkg;
 
   // SIZING
-  localparam int LANES = 6;                // block-generator lanes, 2 to 7
+  localparam int LANES = 2;                // block-generator lanes, 2 to 7
   localparam int FRAMES = 16;              // walker stack depth
   localparam int ENTRIES = 512;            // node buffer entries of 128 bits
   localparam int RUNS = 2048;              // IOV cache runs
