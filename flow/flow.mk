@@ -46,5 +46,8 @@ $(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/place.inp
 check-floorplan: $(RESULTS_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/placed.def
 
+# The picture leaves out the supply nets, whose straps would hide the cells, and is cut to a small PNG.
 picture: $(RESULTS_DIR)/placed.def
+	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $< > $(RESULTS_DIR)/placed_cells.def
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	convert $(RESULTS_DIR)/placed.png -resize 640x -colors 48 -strip $(RESULTS_DIR)/placed_small.png

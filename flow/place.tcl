@@ -41,6 +41,8 @@ repair_timing -setup
 detailed_placement
 global_connect
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 write_db $results/placed.odb
 write_def $results/placed.def
 
