@@ -668,6 +668,18 @@ must be asserted, because the crossing's synchronizers and command registers hav
 Floorplan
 ---------
 
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at the planned six lanes gave 107,636 cells, and placement 120,582
+(run P1). Most of the flops sit in units that do not scale with ``LANES``: the walker's 16
+frames, the DMA ports' run FIFOs and the first chunk of every handle. Each lane with its
+share of the coalescer costs about 6,000 placed cells, so we set ``LANES`` to 2, which
+comes nearest the planned 80,000: 81,343 synthesized and 91,482 placed cells (run P2).
+We correct the planned size to about 91,500 placed cells. The throughput goals are per
+lane-block and hold at two lanes (3,020 cycles for the 6,000-block vector, 1.007 a
+lane-block).
+
 Outline
 ~~~~~~~
 
@@ -680,7 +692,9 @@ The 21 macros cover 17,205 um2. The planning estimate of 80,000 cells at 0.12 um
 A_cells = 9,600 um2, so A_core = 17,205 + 15,738 = 32,943 um2, and W = sqrt(1.6 * A_core) =
 229.6 um by H = 143.5 um. We plan with a core of 230 x 144 um (33,120 um2). At RTL freeze the
 outline is recomputed from the cell area that synthesis measures, which the trial
-synthesis run record gives, and then fixed for both revisions. The final revision's logic
+synthesis run record gives, and then fixed for both revisions. The trial at two lanes (run P2) sized
+the core from 12,416 um2 of synthesized cells plus 1,432 um2 of scan-flop growth at 61%,
+which gave a core of 253.962 x 157.140 um (39,908 um2) and a die of 258.282 x 161.460 um. The final revision's logic
 (about 8% more, nearly all in the ingest's decode) must fit the same outline, at about 66%.
 
 Macros
