@@ -519,6 +519,15 @@ read, walker multiplier and the push itself, at most 8 cycles), and Q the number
 (one each). The root's own setup and finish lie within the 40 cycles. An indexed list with
 per-block lengths adds its extra group cycles. A skipped empty instance costs nothing.
 
+The walker keeps each frame's setup when it pops back to it, so a further instance of a
+nested child pushes in one cycle, and a slow push takes 7 cycles. A struct is the exception
+to the bound above. The walker holds both entries of one member read and the extent and
+dense flag of the last member child, so a struct of at most two members meets the bound,
+but a struct with more members reads each member entry and member child again in every
+instance, at several cycles each. A vector of 50 instances of a struct of four dense members
+took 814 cycles against the bound's 347 in the walker's own harness. The bound does not yet
+count these reads, and we list this as an open weakness.
+
 As an example, a vector of 100 rows, each a non-dense vector of 50 doubles with stride 2,
 at six lanes: G = 100 * ceil(50/6) = 900, one slow push, 99 fast pushes and 100 pops, so
 at most 900 + 99 + 8 + 100 + 40 = 1,147 cycles.

@@ -38,16 +38,25 @@ module dtfe_walker
     logic [8:0]  child;
     logic [8:0]  list;
     logic [23:0] index;           // element or member being walked
+    logic [23:0] count;           // the node's count, kept to set up the next instance at a pop
     logic [23:0] count_left;      // instances, blocks, elements or members still to walk
     logic [23:0] block_left;      // child instances left in the block, element or member
     logic [23:0] block_length;
     logic [23:0] extent;          // child extent, bytes
-    logic [49:0] aux;             // step between blocks (vector) or frame base
+    logic [49:0] aux;             // vector: byte stride or step between blocks; else frame base
     logic [47:0] child_base;
     logic        child_base_bad;  // the child base left the signed 48-bit range
   } frame_t;
 
   localparam int FRAME_BITS = $bits(frame_t);
+
+  // STRUCT MEMBER, AS DECODED
+  typedef struct packed {
+    logic        bad;             // a spare bit is set
+    logic [8:0]  child;
+    logic [23:0] block_length;
+    logic [31:0] displacement;
+  } member_info_t;
 
   // LIST READ TAG
   // Lane selects are worked out when the read is issued, so the read data meets only muxes.
@@ -116,10 +125,12 @@ module dtfe_walker
   logic                     read_pending;
   read_tag_t                read_pending_tag;
   read_tag_t                issue_tag;
-  logic [255+$bits(read_tag_t):0] head;
   logic [255:0]             head_data;
-  read_tag_t                head_tag;
   logic                     head_valid;
+  logic [255+$bits(read_tag_t):0] stored;
+  logic                     stored_valid;
+  logic [255:0]             list_data;
+  read_tag_t                list_tag;
   logic [1:0]               queue_count;
   logic                     queue_clear;
   logic                     consume;
@@ -129,33 +140,79 @@ module dtfe_walker
   assign credit = ({1'b0, queue_count} + {2'b0, read_pending}) <= 3'd2;
 
   dtfe_walker_queue #(
-    .WIDTH (256 + $bits(read_tag_t))
+    .WIDTH      (256 + $bits(read_tag_t)),
+    .HEAD_WIDTH (256)
   ) u_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .clear      (queue_clear),
-    .push       (read_pending),
-    .push_data  ({read_pending_tag, nb_read_data}),
-    .pop        (consume),
-    .head       (head),
-    .head_valid (head_valid),
-    .count      (queue_count)
+    .clk          (clk),
+    .reset        (reset),
+    .clear        (queue_clear),
+    .push         (read_pending),
+    .push_data    ({read_pending_tag, nb_read_data}),
+    .pop          (consume),
+    .head         (head_data),
+    .head_valid   (head_valid),
+    .stored       (stored),
+    .stored_valid (stored_valid),
+    .count        (queue_count)
   );
 
-  assign head_data = head[255:0];
-  assign head_tag = read_tag_t'(head[255+$bits(read_tag_t):256]);
+  // List reads are taken from the registered head alone, so the macro output reaches only the
+  // node, member and element logic.
+  assign list_data = stored[255:0];
+  assign list_tag = read_tag_t'(stored[255+$bits(read_tag_t):256]);
 
   node_t   head_node;
-  member_t head_member;
   logic    head_node_bad;
-  logic    head_member_bad;
 
   assign head_node = node_t'(head_data[127:0]);
-  assign head_member = member_t'(head_data[127:0]);
   assign head_node_bad = head_node.kind[2]
                        | head_node.spare
                        | (head_node.per_block & (head_node.kind != KIND_INDEXED));
-  assign head_member_bad = (|head_member.spare) | (|head_member.spare_low);
+
+  function automatic member_info_t decode_member(input logic [127:0] entry);
+    member_t raw;
+    raw = member_t'(entry);
+    decode_member.bad = (|raw.spare) | (|raw.spare_low);
+    decode_member.child = raw.child;
+    decode_member.block_length = raw.block_length;
+    decode_member.displacement = raw.displacement;
+  endfunction
+
+  // MEMBER PAIR
+  // Both entries of a member read are kept, so the member after it, and every member of a
+  // struct of two walked again, needs no read.
+  logic         pair_valid;
+  logic [8:0]   pair_entry;
+  member_info_t pair [2];
+  logic [1:0]   member_source;    // bit 0: the low entry of the pair, bit 1: the high one
+  logic [1:0]   request_source;
+  member_info_t member;
+  logic         member_valid;
+
+  // CHILD OF THE LAST MEMBER READ
+  logic         member_child_valid;
+  logic [8:0]   member_child_node;
+  logic [23:0]  member_child_extent;
+  logic         member_child_dense;
+  logic         member_child_hit;
+
+  always_comb begin
+    request_source[0] = pair_valid & (request_entry == pair_entry);
+    request_source[1] = pair_valid & ({1'b0, request_entry} == {1'b0, pair_entry} + 10'd1);
+  end
+
+  always_comb begin
+    if (member_source[1]) begin
+      member = pair[1];
+    end else if (member_source[0]) begin
+      member = pair[0];
+    end else begin
+      member = decode_member(head_data[127:0]);
+    end
+  end
+
+  assign member_valid = (member_source != '0) | head_valid;
+  assign member_child_hit = member_child_valid & (member_child_node == member.child);
 
   // MULTIPLIER
   logic               product_start;
@@ -207,7 +264,8 @@ module dtfe_walker
   assign next_frame = frame_t'(next_bits);
 
   // TEMPLATE OF THE CHILD FRAME
-  // The setup of the last node built is kept, so further instances of it push in one cycle.
+  // The setup of the last node built, or of the last frame popped, is kept, so further
+  // instances of it push in one cycle.
   logic        template_valid;
   logic [8:0]  template_node;
   logic [1:0]  template_kind;
@@ -221,12 +279,12 @@ module dtfe_walker
   logic [8:0]  template_list;
   logic [23:0] template_extent;
   logic [31:0] template_stride;
-  logic [49:0] template_step;
-  logic [50:0] template_offset [LANES];
-  logic [50:0] template_advance;
+  logic [49:0] template_step;     // byte stride over a dense child, else step between blocks
   logic        template_hit;
+  logic        template_restore;
 
   logic [8:0]  build_node;
+  logic        build_start;
   logic        build_root;
   logic        build_have_stride;
   logic        build_have_step;
@@ -295,6 +353,7 @@ module dtfe_walker
     pushed.node = template_node;
     pushed.child = template_child;
     pushed.list = template_list;
+    pushed.count = template_count;
     pushed.count_left = zero_size ? 24'd0 : template_count;
     pushed.block_left = template_block_length;
     pushed.block_length = template_block_length;
@@ -433,16 +492,16 @@ module dtfe_walker
   logic [LANES-1:0] slot_bad;
   logic             list_bad;
 
-  assign window = head_tag.use_carry ? {head_data, carry_entry} : {128'd0, head_data};
+  assign window = list_tag.use_carry ? {list_data, carry_entry} : {128'd0, list_data};
   assign window_wide = {640'd0, window};
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [3:0]  position;
       logic [63:0] slot;
-      position = head_tag.position[4 * k +: 4];
+      position = list_tag.position[4 * k +: 4];
       slot = window_wide[64 * position +: 64];
-      list_filled[k] = head_tag.fill[k];
+      list_filled[k] = list_tag.fill[k];
       if (top.per_block) begin
         fill_displacement[k] = slot[31:0];
         fill_elements[k] = slot[55:32];
@@ -454,14 +513,22 @@ module dtfe_walker
       end
       list_displacement[k] = list_filled[k] ? fill_displacement[k] : part_displacement[k];
       list_elements[k] = list_filled[k] ? fill_elements[k] : part_elements[k];
-      list_valid[k] = head_tag.group[k] & (list_elements[k] != '0)
+      list_valid[k] = list_tag.group[k] & (list_elements[k] != '0)
                     & (top.extent != '0);
     end
   end
 
-  assign list_bad = head_tag.beyond | (|slot_bad);
+  assign list_bad = list_tag.beyond | (|slot_bad);
 
   // STEP DECISION
+  logic        step_room;         // the step counter stays short of its limit after this cycle
+  logic        prefetch_child;
+  logic        prefetch_member;
+  logic        member_next;
+  logic [24:0] next_member_entry;
+  logic [23:0] parent_shifted;
+  logic [24:0] parent_entry;
+  logic        parent_reads;
   logic [24:0] member_entry;
   logic [24:0] element_entry;
   logic [23:0] element_shifted;
@@ -472,9 +539,35 @@ module dtfe_walker
   logic [58:0] element_base;
 
   assign member_entry = {16'd0, top.list} + {1'b0, top.index};
+  assign next_member_entry = member_entry + 25'd1;
+
+  // After a pop, an indexed or struct parent reads its next element or member at once.
+  always_comb begin
+    if (next_frame.kind == STRUCT) begin
+      parent_shifted = next_frame.index;
+    end else if (next_frame.per_block) begin
+      parent_shifted = next_frame.index >> 1;
+    end else begin
+      parent_shifted = next_frame.index >> 2;
+    end
+  end
+
+  assign parent_entry = {16'd0, next_frame.list} + {1'b0, parent_shifted};
+  assign parent_reads = pop_productive & ~next_frame.ready & (next_frame.count_left != '0)
+                      & ((next_frame.kind == STRUCT)
+                         | ((next_frame.kind == INDEXED) & ~next_frame.leaf))
+                      & (parent_entry < {15'd0, entries}) & step_room;
+  assign step_room = steps < STEP_LIMIT_LOG2'((1 << STEP_LIMIT_LOG2) - 2);
+
+  // A new frame asks at once for what its first step needs: the child's setup, or the first
+  // member entry.
+  assign prefetch_child = ~template_leaf & (template_kind != STRUCT)
+                        & (template_child != template_node) & ~zero_size & (template_count != '0);
+  assign prefetch_member = (template_kind == STRUCT) & (template_count != '0)
+                         & ({1'b0, template_list} < entries) & step_room;
   assign element_shifted = top.per_block ? (top.index >> 1) : (top.index >> 2);
   assign element_entry = {16'd0, top.list} + {1'b0, element_shifted};
-  assign member_base = top.aux + {{18{head_member.displacement[31]}}, head_member.displacement};
+  assign member_base = top.aux + {{18{member.displacement[31]}}, member.displacement};
   assign element_base = {{9{top.aux[49]}}, top.aux} + {product[57], product};
 
   always_comb begin
@@ -508,6 +601,7 @@ module dtfe_walker
     chain_read = 1'b0;
     chain_entry = '0;
     lanes_step = 1'b0;
+    member_next = 1'b0;
     template_build_done = 1'b0;
     product_start = 1'b0;
     product_start_tag = PRODUCT_STRIDE;
@@ -609,28 +703,33 @@ module dtfe_walker
       end
 
       // STRUCT MEMBER
+      // The read data can come straight from the macro, so the top frame loads whatever the
+      // checks find, and a failed check only ends the walk.
       MEMBER_ENTRY: begin
-        if (head_valid) begin
-          consume = 1'b1;
-          if (head_member_bad || {1'b0, head_member.child} >= entries) begin
+        if (member_valid) begin
+          consume = member_source == '0;
+          top_next.child = member.child;
+          top_next.block_left = member.block_length;
+          top_next.child_base = member_base[47:0];
+          top_next.child_base_bad = ~fits48(58'(member_base), 50);
+          top_load = 1'b1;
+          if (member.child == CHILD_BYTE) begin
+            top_next.extent = 24'd1;
+            top_next.member_dense = 1'b1;
+          end else begin
+            top_next.extent = member_child_extent;
+            top_next.member_dense = member_child_dense;
+          end
+          top_next.ready = (member.child == CHILD_BYTE) | member_child_hit;
+          if (member.bad || {1'b0, member.child} >= entries) begin
             fail = 1'b1;
             fail_status = STATUS_FORMAT;
+          end else if (member.child == CHILD_BYTE || member_child_hit) begin
+            state_next = WALK;
           end else begin
-            top_next.child = head_member.child;
-            top_next.block_left = head_member.block_length;
-            top_next.child_base = member_base[47:0];
-            top_next.child_base_bad = ~fits48(58'(member_base), 50);
-            top_load = 1'b1;
-            if (head_member.child == CHILD_BYTE) begin
-              top_next.extent = 24'd1;
-              top_next.member_dense = 1'b1;
-              top_next.ready = 1'b1;
-              state_next = WALK;
-            end else begin
-              chain_read = 1'b1;
-              chain_entry = head_member.child;
-              state_next = MEMBER_CHILD;
-            end
+            chain_read = 1'b1;
+            chain_entry = member.child;
+            state_next = MEMBER_CHILD;
           end
         end
       end
@@ -638,14 +737,14 @@ module dtfe_walker
       MEMBER_CHILD: begin
         if (head_valid) begin
           consume = 1'b1;
+          top_next.extent = head_node.extent;
+          top_next.member_dense = head_node.dense;
+          top_next.ready = 1'b1;
+          top_load = 1'b1;
           if (head_node_bad) begin
             fail = 1'b1;
             fail_status = STATUS_FORMAT;
           end else begin
-            top_next.extent = head_node.extent;
-            top_next.member_dense = head_node.dense;
-            top_next.ready = 1'b1;
-            top_load = 1'b1;
             state_next = WALK;
           end
         end
@@ -655,16 +754,16 @@ module dtfe_walker
       ELEMENT_ENTRY: begin
         if (head_valid) begin
           consume = 1'b1;
+          top_next.block_left = element_length;
+          top_load = 1'b1;
+          product_start = 1'b1;
+          product_start_tag = PRODUCT_ELEMENT;
+          product_multiplicand = 34'(signed'(element_displacement));
+          product_multiplier = top.extent;
           if (element_bad) begin
             fail = 1'b1;
             fail_status = STATUS_FORMAT;
           end else begin
-            top_next.block_left = element_length;
-            top_load = 1'b1;
-            product_start = 1'b1;
-            product_start_tag = PRODUCT_ELEMENT;
-            product_multiplicand = 34'(signed'(element_displacement));
-            product_multiplier = top.extent;
             state_next = ELEMENT_PRODUCT;
           end
         end
@@ -716,15 +815,15 @@ module dtfe_walker
         end else if (top.leaf && top.kind == INDEXED) begin
           if (top.count_left == '0) begin
             pop = 1'b1;
-          end else if (head_valid && (!head_tag.group_done || out_free)) begin
+          end else if (stored_valid && (!list_tag.group_done || out_free)) begin
             consume = 1'b1;
             if (list_bad) begin
               fail = 1'b1;
               fail_status = STATUS_FORMAT;
-            end else if (head_tag.group_done) begin
+            end else if (list_tag.group_done) begin
               emit = EMIT_LIST;
               group_productive = |list_valid;
-              if (head_tag.last) begin
+              if (list_tag.last) begin
                 pop = 1'b1;
               end else begin
                 top_next.productive = top.productive | (|list_valid);
@@ -750,6 +849,7 @@ module dtfe_walker
               top_next.index = top.index + 24'd1;
               top_next.count_left = top.count_left - 24'd1;
               top_load = 1'b1;
+              member_next = 1'b1;
             end else if (out_free) begin
               if (top.child_base_bad) begin
                 fail = 1'b1;
@@ -762,6 +862,7 @@ module dtfe_walker
                 top_next.index = top.index + 24'd1;
                 top_next.count_left = top.count_left - 24'd1;
                 top_load = 1'b1;
+                member_next = 1'b1;
               end
             end
           end else if (top.block_left == '0 || (template_hit && template_empty)) begin
@@ -824,6 +925,14 @@ module dtfe_walker
           end
         end
 
+        // NEXT MEMBER
+        if (member_next && top.count_left != 24'd1 && next_member_entry < {15'd0, entries}
+            && step_room) begin
+          request = 1'b1;
+          request_entry = next_member_entry[8:0];
+          state_next = MEMBER_ENTRY;
+        end
+
         // POP
         if (pop) begin
           mark = ~pop_productive;
@@ -832,6 +941,11 @@ module dtfe_walker
           end else begin
             top_next = parent;
             top_load = 1'b1;
+            if (parent_reads) begin
+              request = 1'b1;
+              request_entry = parent_entry[8:0];
+              state_next = (next_frame.kind == STRUCT) ? MEMBER_ENTRY : ELEMENT_ENTRY;
+            end
           end
         end
       end
@@ -852,6 +966,28 @@ module dtfe_walker
       state_next = build_root ? ROOT_PUSH : WALK;
     end
 
+    // READ AHEAD
+    if (push) begin
+      if (prefetch_child) begin
+        request = 1'b1;
+        request_entry = template_child;
+        state_next = BUILD_NODE;
+      end else if (prefetch_member) begin
+        request = 1'b1;
+        request_entry = template_list;
+        state_next = MEMBER_ENTRY;
+      end
+    end
+
+    // An indexed frame reads its element as soon as its child is set up.
+    if (template_build_done && !build_root && top.kind == INDEXED && !top.leaf && !top.ready
+        && top.count_left != '0 && !empty[build_node] && element_entry < {15'd0, entries}
+        && steps != '1) begin
+      request = 1'b1;
+      request_entry = element_entry[8:0];
+      state_next = ELEMENT_ENTRY;
+    end
+
     if (fail) begin
       state_next = FINISH;
     end
@@ -862,6 +998,7 @@ module dtfe_walker
   end
 
   // READS
+  assign build_start = request & (state_next == BUILD_NODE);
   assign root_read = start & (commit_status == STATUS_OK);
 
   always_comb begin
@@ -884,7 +1021,7 @@ module dtfe_walker
       read_pending <= 1'b0;
       read_pending_tag <= '0;
     end else begin
-      read_request <= request & ~fail;
+      read_request <= request & ~fail & ~((state_next == MEMBER_ENTRY) & (|request_source));
       read_request_entry <= request_entry;
       read_pending <= nb_read;
       read_pending_tag <= issue_tag;
@@ -922,10 +1059,40 @@ module dtfe_walker
     end
   end
 
-  // TEMPLATE
-  logic [50:0] stride_wide;
+  // MEMBER PAIR AND MEMBER CHILD
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      pair_valid <= 1'b0;
+      member_source <= '0;
+      member_child_valid <= 1'b0;
+    end else begin
+      if (request && state_next == MEMBER_ENTRY) begin
+        member_source <= request_source;
+      end
+      if (state == MEMBER_ENTRY && consume) begin
+        pair_valid <= 1'b1;
+      end
+      if (state == MEMBER_CHILD && consume && !head_node_bad) begin
+        member_child_valid <= 1'b1;
+      end
+    end
+  end
 
-  assign stride_wide = {{3{product[47]}}, product[47:0]};
+  always_ff @(posedge clk) begin
+    if (state == MEMBER_ENTRY && consume) begin
+      pair_entry <= member_entry[8:0];
+      pair[0] <= decode_member(head_data[127:0]);
+      pair[1] <= decode_member(head_data[255:128]);
+    end
+    if (state == MEMBER_CHILD && consume) begin
+      member_child_node <= top.child;
+      member_child_extent <= head_node.extent;
+      member_child_dense <= head_node.dense;
+    end
+  end
+
+  // TEMPLATE
+  assign template_restore = (state == WALK) & pop & ~level[0];
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -936,10 +1103,10 @@ module dtfe_walker
       build_have_step <= 1'b0;
       build_step_issued <= 1'b0;
     end else begin
-      if (state == WALK && state_next == BUILD_NODE) begin
+      if (build_start) begin
         template_valid <= 1'b0;
         build_root <= 1'b0;
-        build_node <= top.child;
+        build_node <= request_entry;
         build_have_stride <= 1'b0;
         build_have_step <= 1'b0;
         build_step_issued <= 1'b0;
@@ -956,11 +1123,12 @@ module dtfe_walker
       if (template_build_done) begin
         template_valid <= 1'b1;
         template_node <= build_node;
-      end
-      if (mark && template_node == top.node) begin
-        template_empty <= 1'b1;
-      end else if (template_build_done) begin
         template_empty <= empty[build_node];
+      end
+      if (template_restore) begin
+        template_valid <= 1'b1;
+        template_node <= top.node;
+        template_empty <= mark;
       end
     end
   end
@@ -997,13 +1165,26 @@ module dtfe_walker
       if (!fits48(product, 58) && template_error == STATUS_OK) begin
         template_error <= STATUS_RANGE;
       end
-      for (int k = 0; k < LANES; k++) begin
-        template_offset[k] <= stride_wide * 51'(k);
+      if (template_leaf) begin
+        template_step <= product[49:0];
       end
-      template_advance <= stride_wide * 51'(LANES);
     end
     if (state == BUILD_PRODUCT && product_done && product_tag == PRODUCT_STEP) begin
       template_step <= product[49:0];
+    end
+
+    // The popped frame still holds its node's setup, with its count kept aside.
+    if (template_restore) begin
+      template_kind <= top.kind;
+      template_leaf <= top.leaf;
+      template_per_block <= top.per_block;
+      template_error <= STATUS_OK;
+      template_child <= top.child;
+      template_count <= top.count;
+      template_block_length <= top.block_length;
+      template_list <= top.list;
+      template_extent <= top.extent;
+      template_step <= top.aux;
     end
   end
 
@@ -1042,7 +1223,7 @@ module dtfe_walker
     for (int k = 0; k < LANES; k++) begin
       logic [50:0] sum;
       if (push) begin
-        sum = {{3{push_base[47]}}, push_base} + template_offset[k];
+        sum = {{3{push_base[47]}}, push_base} + {template_step[49], template_step} * 51'(k);
         lane_base[k] <= sum;
         lane_bad[k] <= ~fits48(58'(sum), 51);
       end else if (lanes_step) begin
@@ -1052,7 +1233,7 @@ module dtfe_walker
       end
     end
     if (push) begin
-      lane_advance <= template_advance;
+      lane_advance <= {template_step[49], template_step} * 51'(LANES);
     end
   end
 
@@ -1087,8 +1268,8 @@ module dtfe_walker
 
   // LIST ASSEMBLY
   always_ff @(posedge clk) begin
-    if (consume && state == WALK && head_tag.list) begin
-      carry_entry <= window_wide[128 * head_tag.carry_select +: 128];
+    if (consume && state == WALK && list_tag.list) begin
+      carry_entry <= window_wide[128 * list_tag.carry_select +: 128];
       for (int k = 0; k < LANES; k++) begin
         if (list_filled[k]) begin
           part_displacement[k] <= fill_displacement[k];
