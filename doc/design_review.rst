@@ -7,11 +7,11 @@ S6. Every finding is fixed in the specification. The table gives the failing cas
 severity, the fix and the test or run that covers it.
 
 Bench runs are named by the plusargs of the top testbench (``+test=workload``,
-``+test=resets``, ``+test=review``, ``+test=errors``, ``+test=cases2``). All five are planned
-and the testbench is being written. Model tests are named by their place in the model's
+``+test=resets``, ``+test=review``, ``+test=errors``, ``+test=cases2``, ``+test=timing``,
+``+test=stress``). Results name the run of record: bench run B3 is the sign-off command's
+bench check at commit e3a54e7, where all seven runs passed. Model tests are named by their place in the model's
 test file, and a parametrized test with a case name runs that case of the project's type
-cases. Runs of the flow are named by their record. The result column is filled in as the
-tests and runs land.
+cases. Runs of the flow are named by their record. 
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ tests and runs land.
        the largest free span.
      - ``+test=review`` (over 2,048 runs pass around a long-lived type with no false FULL);
        tests/test_model.py::test_long_lived_type_does_not_block_the_cache
-     - not run
+     - passed in bench run B3 and the model tests
    * - R2
      - Commit X, Y, Z as handles 0, 1, 2, invalidate 1, and commit W, which takes handle 1
        and rewrites its link in the chain. Invalidating 0 then moves the tail past Z's live
@@ -43,7 +43,7 @@ tests and runs land.
      - ``+test=review`` (invalidate a middle handle, re-commit into it, invalidate the
        oldest, read back every valid type);
        tests/test_model.py::test_reused_middle_handle_keeps_every_valid_type
-     - not run
+     - passed in bench run B3 and the model tests
    * - R3
      - Port 0 caches handle 3 (runs 0 to 9). Handle 3 is invalidated and re-committed with
        4 runs elsewhere. Request (3, 2) reads the old run and (3, 5) passes the stale count.
@@ -52,7 +52,7 @@ tests and runs land.
        entry. Each port checks the run start's owner.
      - ``+test=review`` (that sequence on every port);
        tests/test_model.py::test_reused_handle_serves_its_new_runs
-     - not run
+     - passed in bench run B3 and the model tests
    * - R4
      - The APB slave raises the request to invalidate handle 37, and ``presetn`` asserts
        1 ns later and clears the data register. The core sees the request and invalidates
@@ -62,7 +62,7 @@ tests and runs land.
        only as the request rises.
      - ``+test=resets`` (``presetn`` in each of the first three ``clk`` cycles after the
        request rises, ``rst_n`` during the acknowledge)
-     - not run
+     - passed in bench run B3
    * - R5
      - Port 2 holds a segment under backpressure behind a closed clock gate when ``rst_n``
        asserts. No edge reaches the register and ``seg_valid`` is still 1 after the reset.
@@ -72,7 +72,7 @@ tests and runs land.
        length is given in cycles of a running clock.
      - ``+test=resets`` (reset in mid-traffic with outputs held by backpressure, first
        transfer after the reset checked)
-     - not run
+     - passed in bench run B3
    * - R6
      - A 2^24-byte contiguous type stores run length 0. A column of a 65,536 x 65,536
        double matrix wraps the 32-bit running displacement at i = 32,768 and lands 32 GiB
@@ -87,7 +87,7 @@ tests and runs land.
        tests/test_model.py::test_column_reaches_beyond_4_gib_without_wrapping;
        tests/test_model.py::test_difference_of_2_to_the_31_starts_a_new_piece;
        ``+test=errors`` and ``+test=cases2`` (the same cases on the RTL)
-     - not run
+     - passed in bench run B3 and the model tests
    * - R7
      - A struct of an int at byte 0 and a vector at byte 8 needs two children and a byte
        displacement that is no multiple of the child extent. An indexed type with its own
@@ -97,7 +97,7 @@ tests and runs land.
        with lengths for indexed nodes.
      - tests/test_model.py::test_case_flattening with struct_int_and_vector and
        indexed_lower_triangle; ``+test=cases2``
-     - not run
+     - passed in bench run B3 and the model tests
    * - R8
      - vector(2, 2, 4, column) over an 8 x 8 double matrix should give columns 0, 1, 4 and
        5. A single byte stride gives 0 and 4 and two columns past the matrix.
@@ -106,7 +106,7 @@ tests and runs land.
        children that are one block.
      - tests/test_model.py::test_case_flattening with matrix_columns_0_1_4_5;
        ``+test=cases2``
-     - not run
+     - passed in bench run B3 and the model tests
    * - R9
      - The row strip has 5,334 um2 free but only about 1,500 um2 of bank cells belong
        there, so the band carries 77 to 81% in the base and up to 89% in the final
@@ -117,7 +117,7 @@ tests and runs land.
        at placement before RTL freeze.
      - trial placement run (ledger, congestion map and legalization displacement in its
        record)
-     - not run
+     - run P3: band 72.6%, row strip 67.9%; the router's estimate says it will route
    * - R10
      - A port's first request for a handle misses its cached entry. With the directory read
        and a bus register in the row, the first segment came in cycle 8. A register part-way
@@ -127,7 +127,7 @@ tests and runs land.
        every handle in flops. The first segment comes 5 cycles after a hit or a miss.
      - ``+test=workload`` (``FIGURE dma_latency_cycles`` over first requests, which miss,
        and repeats, which hit)
-     - not run
+     - passed in bench run B3: latency 5
    * - R11
      - Only M6 runs east over the macros, since M5 and M7 are vertical and M1 to M4 are
        blocked. The plan asked 890 tracks of 1,312, and about 110% with stock straps and
@@ -136,7 +136,7 @@ tests and runs land.
      - M6 is kept free of straps over the row, the writer's bus and the request lines run in
        the band, and the floorplan keeps a track ledger by layer.
      - trial global route (M6 usage over the row in its record)
-     - not run
+     - run P2: at most 923 M6 nets across one row column, 1,210 free tracks
    * - R12
      - At seven lanes the plan's 50 cycles of commit overhead miss the locked vector goal
        (908 x 7 / 6000 = 1.059).
@@ -144,27 +144,27 @@ tests and runs land.
      - At most 40 cycles from the last beat to the completion, itemized by stage.
      - ``+test=workload`` (``FIGURE vector_commit_cycles`` at the package's six lanes). Seven
        lanes are not run on the RTL, and the specification derives 1.048 for them.
-     - not run
+     - passed in bench run B3 at two lanes (1.006 a lane-block); seven lanes not run
    * - R13
      - Four directory misses at once wait up to 3 cycles for the one directory port.
      - minor
      - Waits for the directory port count as conflicts (Datatype flattening engine:
        interface, DMA ports). S2 later removed most of the wait.
      - ``+test=review`` (four ports miss at once)
-     - not run
+     - passed in bench run B3
    * - R14
      - The kit's SRAM models OR a write into the old word and start at X, so handle reuse
        and wrap fail in simulation.
      - minor
      - The testbench uses the project's write-replace model behind each SRAM wrapper.
      - every bench run, ``+test=review`` in particular (runs rewritten after reuse)
-     - not run
+     - passed in bench run B3
    * - R15
      - A freed slot could be rewritten while a read of it retries after losing arbitration.
      - minor
      - The owner check, and chunks freed only after the reads in flight have drained.
      - ``+test=review`` (invalidate under bank conflicts and re-commit at once)
-     - not run
+     - passed in bench run B3
    * - R16
      - In the final revision a subarray at level 15 needs 18 frames, and expansion can pass
        512 entries.
@@ -173,7 +173,7 @@ tests and runs land.
      - the final revision's bench, planned with the final RTL drop; in the base,
        tests/test_model.py::test_case_flattening with subarray_in_the_base_revision
        (FORMAT)
-     - not run
+     - model test passed; the final revision's bench not written yet
    * - R17
      - A 2-bit kind leaves no code with which the base can reject the subarray.
      - minor
@@ -181,7 +181,7 @@ tests and runs land.
      - tests/test_model.py::test_case_flattening with kind_5, kind_5_child,
        subarray_in_the_base_revision, spare_node_bit, spare_member_bit, spare_slot_bit and
        per_block_flag_on_a_vector; ``+test=errors``
-     - not run
+     - passed in bench run B3 and the model tests
    * - R18
      - Folding within a group makes the run list depend on ``LANES``, so a model that folds
        block by block disagrees with the RTL.
@@ -191,7 +191,7 @@ tests and runs land.
      - tests/test_model.py::test_folding_follows_the_lane_groups;
        tests/test_model.py::test_case_folding (two to seven lanes); ``+test=workload``
        (``FIGURE indexed_cycles_per_run``)
-     - not run
+     - passed in bench run B3 and the model tests
    * - R19
      - At seven lanes a group can need list elements from three entries, which one read of
        two entries cannot give.
@@ -199,14 +199,14 @@ tests and runs land.
      - A carry register of four displacements in the list reader.
      - tests/test_model.py::test_irregular_indexed_type_gives_one_run_a_block (two to seven
        lanes); ``+test=workload`` at six lanes. Seven lanes are not run on the RTL.
-     - not run
+     - model tests passed at two to seven lanes; bench run B3 at two lanes
    * - R20
      - Nine chains cannot balance within one flop across two clocks.
      - minor
      - Chains are balanced per clock: eight on ``clk``, one on ``pclk``.
      - scan shift simulation through every chain (planned); the floorplan and scan check in
        CI (chain lengths)
-     - not run
+     - chain lengths held by the floorplan check in CI; the shift simulation is not written yet
    * - S1
      - Dense meant one contiguous block per instance, which a struct of a 4-byte and a
        1-byte member (extent 8) satisfies. A vector of such structs then went to the lanes
@@ -217,7 +217,7 @@ tests and runs land.
        Padded types are walked instance by instance.
      - tests/test_model.py::test_case_flattening with contiguous_padded_struct,
        vector_of_padded_struct and vector_of_dense_struct; ``+test=cases2``
-     - not run
+     - passed in bench run B3 and the model tests
    * - S2
      - After a commit's broadcast every port misses its cached entry. Four ports that miss at
        once waited for the directory before the bank read, and the last saw up to 9 cycles
@@ -228,7 +228,7 @@ tests and runs land.
        misses at once now see 5, 5, 6 and 7 cycles.
      - ``+test=review`` (four ports miss at once, each within 7 cycles); ``+test=workload``
        (``FIGURE dma_latency_cycles``)
-     - not run
+     - passed in bench run B3: 5, 5, 6 and 7 cycles
    * - S3
      - A request is looked up and then stalls on bank conflicts. Its handle is invalidated
        and re-committed, and the stalled request reads the new type's run at its old index,
@@ -238,7 +238,7 @@ tests and runs land.
        read its bank and resolved its run count into an error segment.
      - ``+test=review`` (invalidate and re-commit while requests for the handle are held by
        bank conflicts)
-     - not run
+     - passed in bench run B3
    * - S4
      - Two nested vectors of 2^24-1 instances over an empty child push 2^48 empty frames, so
        the commit never ends in practice.
@@ -250,7 +250,7 @@ tests and runs land.
        tests/test_model.py::test_empty_child_skips_the_rest_of_its_frame_without_reading_it;
        tests/test_model.py::test_step_limit_ends_a_walk_of_many_zero_length_groups;
        ``+test=cases2`` (the nested empty type, with its cycle count)
-     - not run
+     - passed in bench run B3 and the model tests; the step limit itself is not simulated
    * - S5
      - The plan did not say how a commit's handle is chosen. Named by the command processor,
        it could be a handle that was still valid or still freeing its chunks, and the commit
@@ -260,7 +260,7 @@ tests and runs land.
        invalidation is still freeing chunks. ``desc_done_handle`` reports it.
      - ``+test=review`` (reported handles against the model's, right after invalidations
        too); tests/test_model.py::test_full_when_no_handle_is_free
-     - not run
+     - passed in bench run B3 and the model tests
    * - S6
      - The reset synchronizer's output asserted asynchronously. A reset that fell near an edge
        reached one register's reset or clock-gate enable in time and missed another's, so a
@@ -270,4 +270,19 @@ tests and runs land.
        the logic on a clock edge.
      - ``+test=resets`` (both resets at random phases and at their minimum length, from a
        random start state); the sign-off clock-domain crossing check
-     - not run
+     - passed in bench run B3; the sign-off crossing check is not run yet
+
+Surviving mutants
+-----------------
+
+The mutant check of bench run B3 left four survivors. Each was traced by hand to a change
+that no port shows, or that only moves a wait the specification leaves open:
+
+* the DMA port's fifth tag entry that re-reads a directory entry being returned: the port's
+  next miss may resolve one cycle later, under conflict only;
+* the reset term of one lane stage's clock gate: the stage is empty well before a reset of the
+  minimum length ends;
+* the run macros' enable during the first reset edge: one word may be written, which the next
+  commit rewrites or which only error segments can reach;
+* the invalidator's exit after a handle with no runs, when a commit allocates in the same
+  cycle: the next commit or invalidation starts one cycle later.

@@ -44,6 +44,18 @@ global and detailed routing.
      - 39,908
      - 91,482
      - p2_two_lanes.rst
+   * - P3
+     - 843a0e2
+     - 2
+     - placement
+     - -7.5
+     - -34.4
+     - +21.7
+     - not routed
+     - not routed
+     - 40,155
+     - 91,260
+     - p3_walker_setups.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -77,3 +89,12 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 5
      - 4.00
      - six of seven runs passed; ``test=timing`` failed (b2_bench.rst)
+   * - B3
+     - e3a54e7
+     - 2
+     - 3,018
+     - 1
+     - 1.02
+     - 5
+     - 4.00
+     - all seven runs passed; mutants 27 of 30 and 19 of 20 (b3_bench.rst)
