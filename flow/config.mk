@@ -32,3 +32,28 @@ export MIN_CLK_ROUTING_LAYER = M4
 # PLACEMENT
 export PLACE_DENSITY = 0.68
 export PLACE_SEED = 1
+
+# MODES
+export MODES = func shift
+
+# CLOCK TREE
+# Clock wires are estimated as M5, the layer that carries the trunks over the bank row. LVT buffers keep the
+# insertion delay, and with it the derated share of the clock paths, low.
+export CTS_WIRE_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTE_SEED = 0
+
+# FILL
+# Each threshold has fillers of its own, since the implant must run on between cells of one flavour.
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(vt)))

@@ -51,3 +51,31 @@ picture: $(RESULTS_DIR)/placed.def
 	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $< > $(RESULTS_DIR)/placed_cells.def
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	convert $(RESULTS_DIR)/placed.png -resize 640x -colors 48 -strip $(RESULTS_DIR)/placed_small.png
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
+CTS_INPUTS = flow/cts.tcl flow/libraries.tcl $(MODE_SDC) flow/config.mk
+ROUTE_INPUTS = flow/route.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) flow/config.mk
+GDS_INPUTS = flow/gds.py flow/config.mk
+
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+.PHONY: cts route gds
+
+cts: $(RESULTS_DIR)/cts.odb
+route: $(RESULTS_DIR)/final.def
+gds: $(RESULTS_DIR)/final.gds
+
+$(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/cts.inputs
+	$(PNR) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || (tail -30 $(LOG_DIR)/cts.log; false)
+
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.inputs
+	$(PNR) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || (tail -30 $(LOG_DIR)/route.log; false)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/gds.inputs
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd out=$@ \
+	  -rd lefs='$(GDS_LEFS)' -rd cell_gds='$(GDS_CELLS)' -rd top=$(DESIGN_NAME) > $(LOG_DIR)/gds.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/gds.log; false)

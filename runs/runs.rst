@@ -56,6 +56,18 @@ global and detailed routing.
      - 40,155
      - 91,260
      - p3_walker_setups.rst
+   * - R1
+     - route scripts as first committed, RTL of P2
+     - 2
+     - detailed route, fill, GDS (development run)
+     - -80.0
+     - -2,787
+     - not examined
+     - congestion at the east channel
+     - 4
+     - 39,908
+     - 188,621 with fill
+     - r1_first_route.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 

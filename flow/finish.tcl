@@ -1,0 +1,50 @@
+# FILL
+# Every row is filled, so that the wells and implants run unbroken between the cells.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $results/final.odb
+
+# DEF AND NETLIST
+# Both are written before extraction, which drops the router's patches.
+write_def $results/final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $results/final.v
+
+# ROUTING CHECKS
+# The router's checker runs again after the fill, since the fill cells carry rails of their own.
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set check [open $reports/final_checks.txt w]
+puts $check "router violations after fill [detailed_route_num_drvs]"
+puts $check "wiring faults [check_wiring]"
+close $check
+report_wire_length -detailed_route -summary > $reports/final_wires.txt
+
+# EXTRACTED TIMING
+# M8 and M9 carry only supply straps, and the platform leaves them without resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+write_spef $results/final.spef
+write_scene_slack $reports/final_slack.txt
+report_clock_skew -digits 1 > $reports/final_skew.txt
+report_clock_latency -digits 1 >> $reports/final_skew.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/final_timing.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/final_timing.txt
+report_check_types -violators > $reports/final_limits.txt
+report_design_area > $reports/final_area.txt
+report_cell_usage >> $reports/final_area.txt
