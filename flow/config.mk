@@ -52,6 +52,7 @@ export HOLD_SLACK_MARGIN = 5
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SEED = 0
+export ROUTED_REPAIR_ROUNDS = 3
 
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.

@@ -37,9 +37,35 @@ set_wires
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_cell_rules
 
+# SLACK BY SCENE
+proc write_scene_slack {file} {
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach side {max min} {
+      set worst ""
+      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 1] {
+        set value [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
+      }
+      set total 0.0
+      set failing 0
+      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+        incr failing
+      }
+      puts $out [format "%-10s %s worst %7.1f total %9.1f failing %d" $name $side $worst $total $failing]
+    }
+  }
+  close $out
+}
+
 # SRAM CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well before the registers. Their clock
-# pins leave the net for the build and join the nearest leaf of the register tree afterwards.
+# pins leave the net for the build and are hung on the register tree afterwards.
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -51,8 +77,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(CTS_TOOL_ARGS)
 report_cts -out_file $reports/cts_tree.txt
 
 # SRAMS ON THE REGISTER TREE
@@ -135,7 +160,7 @@ foreach mode $::env(MODES) {
 
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+source $::env(POST_CTS_TCL)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -146,26 +171,13 @@ write_def $results/cts.def
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $reports/cts_skew.txt
-report_clock_latency -digits 1 >> $reports/cts_skew.txt
-set slack [open $reports/cts_slack.txt w]
+set skew [open $reports/cts_skew.txt w]
+close $skew
 foreach scene [sta::scenes] {
-  foreach side {max min} {
-    set worst 0.0
-    set total 0.0
-    foreach end [find_timing_paths -scenes [$scene name] -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-      set value [sta::time_sta_ui [$end slack]]
-      set worst [expr {min($worst, $value)}]
-      set total [expr {$total + $value}]
-    }
-    puts $slack [format "%-10s %s worst %7.1f total %9.1f" [$scene name] $side $worst $total]
-  }
+  report_clock_skew -scenes [$scene name] -digits 1 >> $reports/cts_skew.txt
+  report_clock_latency -scenes [$scene name] -digits 1 >> $reports/cts_skew.txt
 }
-close $slack
-report_worst_slack -max -digits 1 >> $reports/cts_slack.txt
-report_tns -digits 1 >> $reports/cts_slack.txt
-report_worst_slack -min -digits 1 >> $reports/cts_slack.txt
-report_tns -min -digits 1 >> $reports/cts_slack.txt
-report_design_area >> $reports/cts_slack.txt
+write_scene_slack $reports/cts_slack.txt
+report_design_area > $reports/cts_area.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/cts_timing.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/cts_timing.txt

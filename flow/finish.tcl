@@ -25,24 +25,24 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $results/final.v
 
 # ROUTING CHECKS
-# The router's checker runs again after the fill, since the fill cells carry rails of their own.
-detailed_route -check_only -output_drc $reports/final_drc.rpt
-set check [open $reports/final_checks.txt w]
-puts $check "router violations after fill [detailed_route_num_drvs]"
-puts $check "wiring faults [check_wiring]"
-close $check
+# The checks run again after the fill, since the fill cells carry rails of their own.
+source $::env(ROUTE_CHECKS_TCL)
 report_wire_length -detailed_route -summary > $reports/final_wires.txt
 
 # EXTRACTED TIMING
 # M8 and M9 carry only supply straps, and the platform leaves them without resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 write_scene_slack $reports/final_slack.txt
-report_clock_skew -digits 1 > $reports/final_skew.txt
-report_clock_latency -digits 1 >> $reports/final_skew.txt
+set skew [open $reports/final_skew.txt w]
+close $skew
+foreach scene [sta::scenes] {
+  report_clock_skew -scenes [$scene name] -digits 1 >> $reports/final_skew.txt
+  report_clock_latency -scenes [$scene name] -digits 1 >> $reports/final_skew.txt
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/final_timing.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/final_timing.txt
 report_check_types -violators > $reports/final_limits.txt

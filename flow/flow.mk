@@ -53,9 +53,10 @@ picture: $(RESULTS_DIR)/placed.def
 	convert $(RESULTS_DIR)/placed.png -resize 640x -colors 48 -strip $(RESULTS_DIR)/placed_small.png
 
 # CLOCK TREE, ROUTING, FILL AND GDS
+include tools/route.mk
 MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
-CTS_INPUTS = flow/cts.tcl flow/libraries.tcl $(MODE_SDC) flow/config.mk
-ROUTE_INPUTS = flow/route.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) flow/config.mk
+CTS_INPUTS = flow/cts.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
+ROUTE_INPUTS = flow/route.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
 GDS_INPUTS = flow/gds.py flow/config.mk
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

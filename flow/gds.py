@@ -1,5 +1,3 @@
-import sys
-
 import klayout.db as db
 
 # SETTINGS
@@ -37,7 +35,7 @@ used = set(top.called_cells())
 empty = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty())
 unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected:
-    sys.exit(f"no layout for {len(unexpected)} cells, first {unexpected[0]}")
+    raise RuntimeError(f"no layout for {len(unexpected)} cells, first {unexpected[0]}")
 
 # Cells of the libraries that the design does not place are dropped.
 unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used and cell.cell_index() != top.cell_index()]
@@ -54,5 +52,8 @@ for info in list(layout.layer_infos()):
     target = layout.layer(info.layer, config.routing_datatype)
     top.shapes(target).insert(top.shapes(source))
 
-layout.write(gds_out)
+# Without time stamps, equal layouts give equal files.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"wrote {gds_out}: {len(used)} cells, {len(empty)} without layout ({', '.join(empty)})")

@@ -40,16 +40,23 @@ set_cell_rules
 proc write_scene_slack {file} {
   set out [open $file w]
   foreach scene [sta::scenes] {
+    set name [$scene name]
     foreach side {max min} {
-      set worst 0.0
-      set total 0.0
-      foreach end [find_timing_paths -scenes [$scene name] -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0] {
+      set worst ""
+      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 1] {
         set value [sta::time_sta_ui [$end slack]]
-        set worst [expr {min($worst, $value)}]
-        set total [expr {$total + $value}]
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
       }
-      puts $out [format "%-10s %s worst %7.1f total %9.1f" [$scene name] $side $worst $total]
+      set total 0.0
+      set failing 0
+      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+        incr failing
+      }
+      puts $out [format "%-10s %s worst %7.1f total %9.1f failing %d" $name $side $worst $total $failing]
     }
   }
   close $out
@@ -78,6 +85,7 @@ write_db $results/route_global.odb
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
+source $::env(POST_ROUTE_TCL)
 set violations [detailed_route_num_drvs]
 set drc [open $reports/route_drc_count.txt w]
 puts $drc "router violations $violations"
