@@ -3,7 +3,7 @@
 # low and the netlist drives them from the chains. eqcheck refuses paths through links and inputs in its
 # own folder, so it runs in the real results folder with its inputs one level below. Only its exit 0 is
 # a proof.
-EQUIV_DATABASE = $(RESULTS_DIR)/placed.odb
+EQUIV_DATABASE = $(RESULTS_DIR)/final.odb
 EQUIV_NETLIST = $(basename $(notdir $(EQUIV_DATABASE))).v
 EQUIV_REMOVED_PORTS = scan_out
 EQUIV_BUDGET_S = 300
@@ -12,7 +12,7 @@ EQUIV_LIBS = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,INVBUF_$(vt)_SS_nldm_2
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 .PHONY: equivalence
-equivalence: place
+equivalence: $(EQUIV_DATABASE)
 	mkdir -p $(RESULTS_DIR)/equiv/in
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) -o $(RESULTS_DIR)/equiv/in/ref.v \

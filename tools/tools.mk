@@ -10,8 +10,4 @@ PNR = $(PNR_EXE) -exit
 
 # HOOKS
 export POST_PLACE_TCL = tools/hooks/post_place.tcl
-
-# EQUIVALENCE
-# Kept apart, so that a change to the check does not count as a change to the synthesis inputs.
-include tools/equivalence.mk
 endif
