@@ -84,11 +84,13 @@ module dtfe_dma_port_segment
   assign next_segment.position = seg_data.position + seg_data.length;
 
   // SEGMENT REGISTER
+  // The gate opens for any held or waiting segment and seg_ready only selects the hold. The gate's clock pin
+  // sits early in the tree, so a port input on its enable would lose that skew from its budget.
   logic segment_clk;
 
   dtfe_clock_gate u_gate (
     .clk         (clk),
-    .enable      (seg_valid ? seg_ready : head_valid),
+    .enable      (seg_valid | head_valid),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (segment_clk)
@@ -103,7 +105,7 @@ module dtfe_dma_port_segment
       seg_data <= stored_segment;
       stride <= fifo_run.stride;
       remaining <= fifo_run.count;
-    end else begin
+    end else if (advance) begin
       seg_data <= next_segment;
       remaining <= remaining - 24'd1;
     end
