@@ -25,7 +25,7 @@ def read_settings(path):
 
 
 def read_sizes(platform):
-    sizes = {}
+    sizes, classes = {}, {}
     lef_dir = os.path.join(platform, "lef")
     for name in sorted(os.listdir(lef_dir)):
         if not name.endswith(".lef"):
@@ -38,7 +38,11 @@ def read_sizes(platform):
                     macro = words[1]
                 elif len(words) >= 4 and words[0] == "SIZE" and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif len(words) >= 2 and words[0] == "CLASS" and macro:
+                    classes[macro] = " ".join(w for w in words[1:] if w != ";")
+                elif words[:1] == ["SITE"]:
+                    macro = None
+    return sizes, classes
 
 
 def unescape(name):
@@ -47,7 +51,7 @@ def unescape(name):
 
 def read_def(path):
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": defaultdict(set),
-              "net_layers": set()}
+              "net_layers": set(), "sections": set()}
     section = None
     statement = []
     with open(path) as def_file:
@@ -68,6 +72,7 @@ def read_def(path):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                design["sections"].add(section)
                 section = None
                 continue
             statement.extend(words)
@@ -96,9 +101,11 @@ def store(design, section, words):
         design["pins"][name] = (layer, place, "POWER" in words or "GROUND" in words)
     elif section == "NETS":
         name = unescape(words[1])
-        connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        text = " ".join(words)
+        head, _, wiring = text.partition(" + ")
+        connections = re.findall(r"\( (\S+) (\S+) \)", head)
         design["nets"][name] = [(unescape(inst), pin) for inst, pin in connections]
-        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", " ".join(words)):
+        for layer in re.findall(r"(?:ROUTED|FIXED|COVER|NEW) (\S+)", wiring):
             design["net_layers"].add(layer)
     elif section == "SPECIALNETS":
         name = unescape(words[1])
@@ -120,10 +127,18 @@ def main():
     def_path = sys.argv[1]
     settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk")
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    sizes = read_sizes(platform)
+    sizes, classes = read_sizes(platform)
     design = read_def(def_path)
+    missing = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS"} - design["sections"]
+    if missing or "dbu" not in design or "die" not in design or not design["rows"]:
+        sys.exit(f"FAIL  {def_path}: no complete {', '.join(sorted(missing)) or 'header'}")
     dbu = design["dbu"]
     checks = Checks()
+
+    # A routed layout may hold fill and decap cells (LEF class CORE SPACER) in a macro's halo, since they carry
+    # only the rails and leave the pin routing free, but never over a macro. Before routing they count as cells.
+    routed = bool(design["net_layers"])
+    print(f"INFO  {'routed' if routed else 'placed'} layout, {len(design['components'])} components")
 
     # OUTLINE AND UTILIZATION
     die_x0, die_y0, die_x1, die_y1 = [v / dbu for v in design["die"]]
@@ -138,27 +153,34 @@ def main():
     inside = all(row_box[i] >= core[i] - 1e-3 for i in (0, 1)) and all(row_box[i] <= core[i] + 1e-3 for i in (2, 3))
     checks.report("core", inside, f"rows within the core of margin {margin} um")
 
+    unknown = sorted({master for master, _ in design["components"].values() if master not in sizes})
+    checks.report("masters", not unknown, "every master in the platform's LEFs" if not unknown
+                  else f"{len(unknown)} masters without a LEF, such as {unknown[0]}")
     macros = {}
     cells = []
-    taps = 0
+    fill = []
+    taps = []
     for name, (master, place) in design["components"].items():
         width, height = sizes.get(master, (0.0, 0.0))
         if master.startswith("fakeram"):
             macros[name] = (master, place, width, height)
         elif master.startswith("TAPCELL"):
-            taps += 1
+            taps.append((name, master, place, width, height))
+        elif routed and classes.get(master) == "CORE SPACER":
+            fill.append((name, master, place, width, height))
         else:
             cells.append((name, master, place, width, height))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum(w * h for _, _, w, h in macros.values())
     cell_area = sum(w * h for _, _, _, w, h in cells)
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    aimed = f"set {settings['CORE_UTILIZATION']}% at synthesis" if "CORE_UTILIZATION" in settings else "outline fixed"
     checks.report("utilization", utilization <= UTILIZATION_LIMIT,
-                  f"{utilization:.1f}% standard cells over core less macros (limit {UTILIZATION_LIMIT}%, "
-                  f"set {settings['CORE_UTILIZATION']}% at synthesis)")
-    unplaced = [name for name, _, place, _, _ in cells if place is None]
+                  f"{utilization:.1f}% standard cells over core less macros (limit {UTILIZATION_LIMIT}%, {aimed})")
+    unplaced = [name for name, _, place, _, _ in cells + fill + taps if place is None]
     checks.report("placed", not unplaced and len(macros) == 21,
-                  f"{len(cells)} cells, {taps} taps, {len(macros)} macros, {len(unplaced)} unplaced")
+                  f"{len(cells)} cells, {len(taps)} taps, {len(fill)} fill and decap, {len(macros)} macros, "
+                  f"{len(unplaced)} unplaced")
 
     # MACROS
     boxes = {}
@@ -184,7 +206,8 @@ def main():
     else:
         stacked = [n for b, n in enumerate(row_names[8:]) if b % 2]
         south = all(abs(boxes[n][1] - core[1]) < 1e-3 for n in row_names if n not in stacked)
-        south = south and all(abs(boxes[row_names[8 + b]][1] - boxes[row_names[7 + b]][3]) < 1e-3
+        stack_gap = float(settings.get("MACRO_STACK_GAP", 0.0))
+        south = south and all(abs(boxes[row_names[8 + b]][1] - boxes[row_names[7 + b]][3] - stack_gap) < 1e-3
                               and boxes[row_names[8 + b]][0] == boxes[row_names[7 + b]][0] for b in (1, 3, 5, 7))
         pairs = all(facing(row_names[2 * p], row_names[2 * p + 1]) for p in range(4))
         stacks = all(facing(row_names[8 + first], row_names[8 + first + 2]) for first in (0, 4))
@@ -205,19 +228,28 @@ def main():
                       f"directory east facing east {east_half}")
 
     # KEEP-OUTS
+    def near_macro(group, margin):
+        found = []
+        for name, master, place, width, height in group:
+            if place is None:
+                continue
+            x0, y0 = place[0] / dbu, place[1] / dbu
+            x1, y1 = x0 + width, y0 + height
+            for box in boxes.values():
+                if x0 < box[2] + margin - 1e-3 and x1 > box[0] - margin + 1e-3 and y0 < box[3] + margin - 1e-3 and y1 > box[1] - margin + 1e-3:
+                    found.append(name)
+                    break
+        return found
+
     halo = float(settings["MACRO_HALO"])
-    intruders = []
-    for name, master, place, width, height in cells:
-        if place is None:
-            continue
-        x0, y0 = place[0] / dbu, place[1] / dbu
-        x1, y1 = x0 + width, y0 + height
-        for box in boxes.values():
-            if x0 < box[2] + halo - 1e-3 and x1 > box[0] - halo + 1e-3 and y0 < box[3] + halo - 1e-3 and y1 > box[1] - halo + 1e-3:
-                intruders.append(name)
-                break
+    intruders = near_macro(cells, halo)
     checks.report("halos", not intruders,
                   f"no cell within {halo} um of a macro" if not intruders else f"{len(intruders)} cells in halos, such as {intruders[0]}")
+    covered = near_macro(taps + fill, 0.0)
+    in_halo = len(near_macro(fill, halo))
+    checks.report("over macros", not covered,
+                  f"no tap or fill over a macro, {in_halo} fill and decap cells in halos" if not covered
+                  else f"{len(covered)} taps or fill cells over macros, such as {covered[0]}")
 
     # PIN SIDES
     sides = {"west": [], "east": [], "north": [], "south": []}

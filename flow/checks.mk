@@ -1,0 +1,29 @@
+# ROUTED LAYOUT CHECKS
+# Each check writes its report first and then shows it, so that its exit status is kept.
+CHECK_CORNERS = SS FF
+PORT_CLOCK_SCENES = $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
+
+# The revision's utilization bound in percent, none by default (the figure is then only reported).
+MAX_UTILIZATION ?=
+
+.PHONY: check-cells check-macros check-port-clocks $(addprefix check-port-clocks-,$(PORT_CLOCK_SCENES))
+
+check-cells: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON) flow/check_cells.py $< $(if $(MAX_UTILIZATION),--max-util $(MAX_UTILIZATION)) \
+	  > $(REPORTS_DIR)/check_cells.txt 2>&1; status=$$?; cat $(REPORTS_DIR)/check_cells.txt; exit $$status
+
+check-macros: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON) flow/check_floorplan.py $< > $(REPORTS_DIR)/check_macros.txt 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/check_macros.txt; exit $$status
+
+# One session for each mode and corner, since corners loaded together mix their views.
+check-port-clocks: $(addprefix check-port-clocks-,$(PORT_CLOCK_SCENES))
+
+$(addprefix check-port-clocks-,$(PORT_CLOCK_SCENES)): check-port-clocks-%: $(RESULTS_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) $(PNR) flow/check_port_clocks.tcl \
+	  > $(LOG_DIR)/check_port_clocks_$*.log 2>&1; status=$$?; \
+	  sed -n '/^port clocks/,/^wrote/p' $(LOG_DIR)/check_port_clocks_$*.log | grep -v '^wrote'; \
+	  if [ $$status -ne 0 ]; then tail -5 $(LOG_DIR)/check_port_clocks_$*.log; fi; exit $$status
