@@ -329,8 +329,26 @@ def main():
                   "scan_en reaches every SE, in true polarity" if not missing else f"{len(missing)} SE pins off scan_en, such as {missing[0]}")
 
     # CHAINS
+    # The chains' ends pass AND gates whose other input is test_mode in true polarity.
+    test_mode_nets = set()
+    frontier = [(net, 0) for net, conns in design["nets"].items() if ("PIN", "test_mode") in conns]
+    seen = set(frontier)
+    while frontier:
+        net, inversions = frontier.pop()
+        if inversions % 2 == 0:
+            test_mode_nets.add(net)
+        for inst, pin in loads[net]:
+            master = masters.get(inst, "")
+            out = (driver_of.get((inst, "Y")), inversions + master.startswith(INVERTERS))
+            if master.startswith(BUFFERS + INVERTERS) and pin == "A" and out[0] and out not in seen:
+                seen.add(out)
+                frontier.append(out)
+
+    def test_mode_gate(inst, pin, master):
+        return master.startswith("AND2") and pin == "A" and driver_of.get((inst, "B")) in test_mode_nets
+
     def reachable(net, want):
-        """Pins of the wanted kind that the net reaches through buffers and inverters."""
+        """Pins of the wanted kind that the net reaches through buffers, inverters and test-mode gates."""
         found, frontier, seen = [], [net], {net}
         while frontier:
             current = frontier.pop()
@@ -338,7 +356,7 @@ def main():
                 master = masters.get(inst, "")
                 if want(inst, pin, master):
                     found.append(inst)
-                elif master.startswith(BUFFERS + INVERTERS) and pin == "A":
+                elif (master.startswith(BUFFERS + INVERTERS) and pin == "A") or test_mode_gate(inst, pin, master):
                     out = driver_of.get((inst, "Y"))
                     if out and out not in seen:
                         seen.add(out)

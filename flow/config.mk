@@ -9,13 +9,19 @@ export SDC_FILE = constraints/func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # FLOORPLAN
-export CORE_UTILIZATION = 61
+# The outline is fixed from the routed cell area of the base (see the plan's floorplan section), so that the
+# base stands at about 61% and the final revision at about 66%.
+export CORE_WIDTH = 265.248
+export CORE_HEIGHT = 164.160
 export OUTLINE_ASPECT = 1.6
 # The margin is a whole number of rows (0.27) and of M4 tracks (0.048), so the bank row sits on both grids.
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t
 export MACRO_HALO = 1.0
 export MACRO_BACK_GAP = 1.0
+# The stacked run-start macros stand apart by ten M4 tracks, so the router reaches the top pin of the lower
+# one without crowding the upper one's edge.
+export MACRO_STACK_GAP = 0.48
 export PORT_BLOCK_WIDTH = 24.0
 export NODE_BUFFER_WEST = 36.0
 export NODE_BUFFER_CHANNEL = 6.0
@@ -46,6 +52,9 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 
 # TIMING REPAIR
+# Design repair keeps slews 10% under Liberty's limit, since the estimates before detailed routing fell short
+# of the extracted slews on the long scan_en branches.
+export SLEW_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 

@@ -4,64 +4,18 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
 # LIBRARIES AT SS AND FF
-# Each mode is timed at both corners. The macros have one view, which serves both.
 read_lefs
-foreach corner {SS FF} {
-  set corner_libs($corner) {}
-  foreach vt $::env(ASAP7_USE_VT) {
-    foreach group {INVBUF SIMPLE AO OA} {
-      set release [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
-    }
-    lappend corner_libs($corner) $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach macro $macros {
-    lappend corner_libs($corner) $lib_dir/$macro.lib
-  }
-}
-foreach file [concat $corner_libs(SS) [lrange $corner_libs(FF) 0 end-[llength $macros]]] {
-  read_liberty $file
-}
+read_corner_libraries
 
 # DESIGN AND MODES
 read_db $results/placed.odb
 foreach mode $::env(MODES) {
   read_sdc -mode $mode constraints/$mode.sdc
 }
-foreach mode $::env(MODES) {
-  foreach corner {SS FF} {
-    define_scene ${mode}_[string tolower $corner] -mode $mode -liberty $corner_libs($corner)
-  }
-}
+define_scenes
 set_wires
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_cell_rules
-
-# SLACK BY SCENE
-proc write_scene_slack {file} {
-  set out [open $file w]
-  foreach scene [sta::scenes] {
-    set name [$scene name]
-    foreach side {max min} {
-      set worst ""
-      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 1] {
-        set value [sta::time_sta_ui [$end slack]]
-        if {$worst eq "" || $value < $worst} {
-          set worst $value
-        }
-      }
-      set total 0.0
-      set failing 0
-      foreach end [find_timing_paths -scenes $name -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0] {
-        set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
-        incr failing
-      }
-      puts $out [format "%-10s %s worst %7.1f total %9.1f failing %d" $name $side $worst $total $failing]
-    }
-  }
-  close $out
-}
 
 # SRAM CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well before the registers. Their clock
@@ -71,7 +25,11 @@ set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  lappend sram_pins $iterm
+  set clock_net [$iterm getNet]
+  if {[llength [$clock_net getBTerms]] != 1} {
+    error "cts: [$inst getName] is not clocked straight from a clock port"
+  }
+  lappend sram_pins [list $iterm [[lindex [$clock_net getBTerms] 0] getName]]
   $iterm disconnect
 }
 
@@ -92,14 +50,14 @@ proc tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-proc reaches_port {net} {
+proc reached_port {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
-      return 0
+      return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -116,8 +74,9 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$clocks_registers && [reaches_port $net]} {
-    lappend leaves [list $net {*}[pin_centre $driver] [[$driver getInst] getName]]
+  set port [reached_port $net]
+  if {$clocks_registers && $port ne ""} {
+    lappend leaves [list $net {*}[pin_centre $driver] [[$driver getInst] getName] $port]
   }
 }
 
@@ -125,17 +84,22 @@ foreach net [$block getNets] {
 # it sits at the depth of the registers beside it.
 set dbu [$block getDbUnitsPerMicron]
 set hung [open $reports/cts_sram_clocks.txt w]
-foreach iterm $sram_pins {
+foreach entry $sram_pins {
+  lassign $entry iterm clock_port
   set macro [$iterm getInst]
   lassign [pin_centre $iterm] x y
   set best ""
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y name
+    lassign $leaf net leaf_x leaf_y name port
+    if {$port ne $clock_port} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of $clock_port for [$macro getName]"
   }
   lassign $best net leaf_x leaf_y name
   set leaf_buffer [[$block findInst $name] getMaster]
@@ -147,7 +111,7 @@ foreach iterm $sram_pins {
   set location [list [expr {($edge + $side * $::env(MACRO_HALO) * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
   insert_buffer -buffer_cell [$leaf_buffer getName] -load_pins [get_pins [$macro getName]/clk] -location $location \
     -buffer_name sram_clkbuf -net_name sram_clknet
-  puts $hung [format "%-36s %-24s %-22s %6.1f um" [$macro getName] $name [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  puts $hung [format "%-36s %-5s %-24s %-22s %6.1f um" [$macro getName] $clock_port $name [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 close $hung
 

@@ -40,15 +40,15 @@ set site_width 0.054
 set row_height 0.27
 set margin $::env(CORE_MARGIN)
 set aspect $::env(OUTLINE_ASPECT)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_target [expr {($cell_area + $scan_growth) / $utilization + $macro_area}]
-
-# Die height h from (aspect h - 2 margin) (h - 2 margin) = core target
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6
+    || abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+  error "floorplan: the core is off the site grid"
+}
+if {abs(($core_width + 2.0 * $margin) / ($core_height + 2.0 * $margin) / $aspect - 1.0) > 0.005} {
+  error "floorplan: the die is not $aspect:1"
+}
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -65,10 +65,10 @@ set outline [open $reports/outline.txt w]
 puts $outline [format "cell area (synthesis)      %10.1f um2" $cell_area]
 puts $outline [format "scan flop growth           %10.1f um2" $scan_growth]
 puts $outline [format "macro area                 %10.1f um2" $macro_area]
-puts $outline [format "core target at %2.0f%%        %10.1f um2" [expr {$utilization * 100}] $core_target]
 puts $outline [format "core                       %8.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $outline [format "die                        %8.3f x %.3f um (%.3f:1)" $die_x1 $die_y1 [expr {$die_x1 / $die_y1}]]
-puts $outline [format "standard-cell utilization  %10.1f %%" [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height - $macro_area)}]]
+puts $outline [format "die area                   %10.1f um2" [expr {$die_x1 * $die_y1}]]
+puts $outline [format "utilization at synthesis  %10.1f %%" [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height - $macro_area)}]]
 close $outline
 
 # MACROS, ROWS AND TAPS

@@ -43,14 +43,18 @@ $(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/floorplan.in
 $(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/place.inputs
 	$(PNR) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || (tail -30 $(LOG_DIR)/place.log; false)
 
+$(RESULTS_DIR)/scan_chains.tsv: $(RESULTS_DIR)/placed.def ;
+
 check-floorplan: $(RESULTS_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/placed.def
 
-# The picture leaves out the supply nets, whose straps would hide the cells, and is cut to a small PNG.
-picture: $(RESULTS_DIR)/placed.def
-	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $< > $(RESULTS_DIR)/placed_cells.def
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
-	convert $(RESULTS_DIR)/placed.png -resize 640x -colors 48 -strip $(RESULTS_DIR)/placed_small.png
+# The pictures leave out the supply nets, whose straps would hide the cells, and are cut to small PNGs.
+picture: $(RESULTS_DIR)/placed_small.png $(RESULTS_DIR)/final_small.png
+
+$(RESULTS_DIR)/%_small.png: $(RESULTS_DIR)/%.def flow/picture.tcl
+	awk '/^SPECIALNETS/ {skip = 1} !skip {print} /^END SPECIALNETS/ {skip = 0}' $< > $(RESULTS_DIR)/$*_cells.def
+	PICTURE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOG_DIR)/picture_$*.log 2>&1
+	convert $(RESULTS_DIR)/$*.png -resize 640x -colors 48 -strip $@
 
 # CLOCK TREE, ROUTING, FILL AND GDS
 include tools/route.mk
@@ -76,7 +80,14 @@ $(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/cts.inputs
 $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.inputs
 	$(PNR) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || (tail -30 $(LOG_DIR)/route.log; false)
 
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.def ;
+
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/gds.inputs
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd out=$@ \
 	  -rd lefs='$(GDS_LEFS)' -rd cell_gds='$(GDS_CELLS)' -rd top=$(DESIGN_NAME) > $(LOG_DIR)/gds.log 2>&1 \
 	  || (tail -30 $(LOG_DIR)/gds.log; false)
+
+# EQUIVALENCE
+# Kept apart from the tool settings, so that a change to the check does not count as a change to the
+# synthesis inputs.
+include tools/equivalence.mk

@@ -108,7 +108,7 @@ foreach slot $row_plan {
       set y $core_y0
       foreach inst $what {
         put_macro $inst $x $y $extra
-        set y [expr {$y + [lindex [size_of $inst] 1]}]
+        set y [expr {$y + [lindex [size_of $inst] 1] + $::env(MACRO_STACK_GAP)}]
       }
       set x [expr {$x + [lindex [size_of [lindex $what 0]] 0]}]
     }
@@ -122,7 +122,10 @@ foreach slot $row_plan {
     }
   }
 }
-set row_top [expr {$core_y0 + [lindex [size_of [dict get $run_bank 0]] 1]}]
+set row_top $core_y0
+foreach inst [concat [dict values $run_bank] [dict values $start_bank]] {
+  set row_top [expr {max($row_top, [[$inst getBBox] yMax] / double($dbu))}]
+}
 
 # NORTH EDGE
 set north_y [snap_down [expr {$core_y1 - [lindex [size_of [dict get $node_buffer alow]] 1]}] 0.048]

@@ -29,7 +29,9 @@ write_db $results/place_global.odb
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+free_test_ports {}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+read_sdc $::env(SDC_FILE)
 repair_timing -setup
 write_db $results/place_repair.odb
 

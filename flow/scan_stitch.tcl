@@ -90,18 +90,38 @@ proc tie_off_if_unread {net} {
   }
 }
 
+# TEST-MODE GATES
+# Each scan_in and scan_out passes an AND gate with test_mode, so in the functional mode the chains' ends
+# are no port registers and every scan_out stays low, as in the RTL.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+
+proc test_mode_gate {name input near} {
+  global block and_master test_mode_net
+  set gate [odb::dbInst_create $block $and_master $name]
+  set output [odb::dbNet_create $block ${name}_y]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $output
+  set box [$near getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  return $output
+}
+
 set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $listing "chain\tposition\tclock\tflop"
 set summary [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach entry $chains {
   lassign $entry chain clock members
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [test_mode_gate scan_in_gate$chain [[$block findBTerm "scan_in\[$chain\]"] getNet] [lindex $members 0]]
   set position 0
   foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     puts $listing "$chain\t[incr position]\t$clock\t[plain_name $inst]"
   }
+  set previous [test_mode_gate scan_out_gate$chain $previous [lindex $members end]]
 
   # The RTL drives each scan_out through a buffer from a tie cell; the buffer now takes the chain's end.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
