@@ -370,8 +370,8 @@ An access completes with ``apb_slverr``, and changes nothing, when:
    * - 0x004
      - CONFIG
      - read
-     - 0x01000446
-     - [3:0] lanes (6), [7:4] DMA ports (4), [11:8] walker frames / 4 (4), [15:12] zero,
+     - 0x01000442
+     - [3:0] lanes (2, from ``LANES``), [7:4] DMA ports (4), [11:8] walker frames / 4 (4), [15:12] zero,
        [31:16] handles (256)
    * - 0x100
      - INVALIDATE
