@@ -6,7 +6,7 @@ OUT := build
 
 .PHONY: ci model vectors vectors-check bench early check-slack routed own-checks signoff clean
 
-ci: model vectors-check bench place early check-floorplan check-slack route routed equivalence own-checks
+ci: model vectors-check bench place early check-floorplan check-slack eco routed equivalence own-checks
 
 # MODEL AND BENCH
 model:

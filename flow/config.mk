@@ -63,6 +63,11 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export ROUTE_SEED = 0
 export ROUTED_REPAIR_ROUNDS = 3
 
+# ECO
+# Clock pins over 55 ps of slew at TT, 5 ps inside sign-off's limit, get a buffer of their own.
+export ECO_CORNER = TT
+export ECO_CLOCK_SLEW = 55
+
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.
 FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

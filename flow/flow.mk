@@ -61,6 +61,7 @@ include tools/route.mk
 MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
 CTS_INPUTS = flow/cts.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
 ROUTE_INPUTS = flow/route.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
+ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
 GDS_INPUTS = flow/gds.py flow/config.mk
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -68,17 +69,23 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 
 cts: $(RESULTS_DIR)/cts.odb
-route: $(RESULTS_DIR)/final.def
+route: $(RESULTS_DIR)/filled.def
+eco: $(RESULTS_DIR)/final.def
 gds: $(RESULTS_DIR)/final.gds
 
 $(RESULTS_DIR)/cts.odb: $(RESULTS_DIR)/placed.def $(RESULTS_DIR)/cts.inputs
 	$(PNR) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || (tail -30 $(LOG_DIR)/cts.log; false)
 
-$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.inputs
+$(RESULTS_DIR)/filled.def: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.inputs
 	$(PNR) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || (tail -30 $(LOG_DIR)/route.log; false)
+
+# The last violations are mended by a scripted ECO on the filled layout, which writes the final one.
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/filled.def $(RESULTS_DIR)/eco.inputs
+	$(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || (tail -30 $(LOG_DIR)/eco_measure.log; false)
+	$(PNR) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || (tail -30 $(LOG_DIR)/eco.log; false)
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.def ;
 

@@ -51,4 +51,6 @@ puts $drc "router violations $violations"
 close $drc
 write_db $results/routed.odb
 
+# The ECO stage takes the filled layout and writes the final one.
+set final filled
 source flow/finish.tcl
