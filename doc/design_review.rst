@@ -270,19 +270,31 @@ cases. Runs of the flow are named by their record.
        the logic on a clock edge.
      - ``+test=resets`` (both resets at random phases and at their minimum length, from a
        random start state); the sign-off clock-domain crossing check
-     - passed in bench run B3; the sign-off crossing check is not run yet
+     - passed in bench run B3; the sign-off crossing check passed on the routed layout (run S3)
 
 Surviving mutants
 -----------------
 
-The mutant check of bench run B3 left four survivors. Each was traced by hand to a change
-that no port shows, or that only moves a wait the specification leaves open:
+The mutant check of bench run B3 left four survivors. A later bench (run S3) catches the DMA
+port's fifth tag entry, through a check of repeated directory misses, and the bank-5
+round-robin pointer of the second draw (``--seed 2``), through a fairness check on all eight
+banks. Both draws then pass: 28 of 30 and 19 of 20 (seed 1), 26 of 30 and 16 of 20 (seed 2).
+These survivors remain, traced by hand to a change that no port shows, or that only moves a
+wait the specification leaves open:
 
-* the DMA port's fifth tag entry that re-reads a directory entry being returned: the port's
-  next miss may resolve one cycle later, under conflict only;
-* the reset term of one lane stage's clock gate: the stage is empty well before a reset of the
-  minimum length ends;
-* the run macros' enable during the first reset edge: one word may be written, which the next
-  commit rewrites or which only error segments can reach;
+* the reset term of one lane stage's clock gate: every synchronized reset is at least two
+  edges long and the stage clears in the first of them;
+* the run macros' enable during the first reset edge: one word may be written to a free chunk,
+  which the next commit rewrites or which only error segments can reach;
 * the invalidator's exit after a handle with no runs, when a commit allocates in the same
-  cycle: the next commit or invalidation starts one cycle later.
+  cycle: the next commit or invalidation starts one cycle later;
+* the walker multiplier's reset value (seed 2): one stray product-done pulse two cycles after
+  reset, while the walker is idle;
+* the allocator's settle bit (seed 2): seen only when a commit reaches the run writer within a
+  few cycles of a free, and the interface lets such a commit count the freed space or not.
+
+Two survivors of the second draw could be caught by a test that is not written yet, and stay
+open as weaknesses: a span tree node of the allocator and bit 4 of the run writer's capacity.
+A bench run that fragments the cache and checks FULL and read-back against the bench's own view
+of the free spans should catch both. Four control survivors of the second draw (numbers 97,
+105, 107 and 108 in its table) were not analysed; the control bar passes with them.

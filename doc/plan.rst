@@ -697,14 +697,22 @@ The outline is 1.6 wide by 1 high and never grows. Its area follows from the cel
 
     A_core = A_macros + A_cells / 0.61
 
-The 21 macros cover 17,205 um2. The planning estimate of 80,000 cells at 0.12 um2 gives
-A_cells = 9,600 um2, so A_core = 17,205 + 15,738 = 32,943 um2, and W = sqrt(1.6 * A_core) =
-229.6 um by H = 143.5 um. We plan with a core of 230 x 144 um (33,120 um2). At RTL freeze the
-outline is recomputed from the cell area that synthesis measures, which the trial
-synthesis run record gives, and then fixed for both revisions. The trial at two lanes (run P2) sized
-the core from 12,416 um2 of synthesized cells plus 1,432 um2 of scan-flop growth at 61%,
-which gave a core of 253.962 x 157.140 um (39,908 um2) and a die of 258.282 x 161.460 um. The final revision's logic
-(about 8% more, nearly all in the ingest's decode) must fit the same outline, at about 66%.
+The 21 macros cover 17,205 um2. The planning estimate of 80,000 cells at 0.12 um2 gave
+A_cells = 9,600 um2 and a planned core of 230 x 144 um. Synthesis alone does not give the
+cell area that counts, because scan, clock tree, port buffers and timing repair add about 16%
+between the synthesized netlist and the routed layout. We therefore fix the outline at RTL
+freeze from the routed cell area of the base. The first route of the current RTL (run R2)
+carried 16,144 um2 of standard cells and taps, fill and decap left out, so
+
+    A_core = 17,205 + 16,144 / 0.61 = 43,671 um2
+
+With a margin of 2.16 um (eight rows) on every side and the die at 1.6:1, the nearest core on
+the site and row grid is 265.248 x 164.160 um (608 rows, 43,543 um2), in a die of
+269.568 x 168.480 um (45,417 um2). Both revisions use this outline, with the same pins, macro
+places and grid. The base's routed layout (run R4) stands at 61.7% (16,261 um2 of cells and
+taps over 26,338 um2). The final revision's logic is about 8% more, nearly all in the
+ingest's decode, which gives about 66.7% for the same outline. The region ledger below shows
+where that logic lands.
 
 Macros
 ~~~~~~
@@ -823,6 +831,35 @@ reaches about 81%, and the core about 66%. The trial placement's congestion map 
 legalization displacement decide whether the band holds that. If it cannot hold the final
 revision at 61% overall, the team shows that with placement evidence before RTL freeze.
 The placed figures replace the estimates in the run record of the trial placement.
+
+At RTL freeze the ledger reads as follows in the fixed outline (run R4, placed, cell area
+without fill, taps left out of the cells and out of the free area). The final revision's
+column adds 8% of the base's routed cell area (1,300 um2) to the band, where the ingest's
+decode sits.
+
+.. list-table:: Region ledger at RTL freeze (run R4, placed)
+   :header-rows: 1
+
+   * - region
+     - free (um2)
+     - cells, base (um2)
+     - density, base
+     - density, final revision
+   * - row strip
+     - 4,629
+     - 2,667
+     - 57.6%
+     - 57.6%
+   * - band and port block
+     - 19,157
+     - 12,021
+     - 62.8%
+     - 69.5%
+
+The band at the final revision's 69.5% stays below the 72.6% at which the base's band was
+placed in the smaller trial outline (run P3). That placement routed with no overflow and no
+router violation at the same layer adjustments (run R2), so we take the band as routable at
+the final revision's density. The final revision's own route remains the real test.
 
 The band is arranged in data-flow order from west to east: the ingest by the west-edge
 pins, the node buffer macros in a row against the north edge, the walker, the lanes side by
@@ -1029,7 +1066,10 @@ are held low. In functional mode both are 0.
 Revisions
 ---------
 
-The base RTL is frozen at RTL freeze. The final revision adds the subarray kind (4), which
+The base RTL is frozen at RTL freeze, declared at commit 8b4f55c (the last RTL change is
+eb5ab8c, which took seg_ready off the DMA segment register's clock gate). After freeze an RTL
+change needs a reason from a report, a review or a failing test, written in its commit
+message. The final revision adds the subarray kind (4), which
 the base rejects with FORMAT. A subarray expands at decode into up to three vector levels
 and a start offset, in C or Fortran order, so the final revision checks the depth (16
 frames) and the entry count (512) after expansion. It reads the base's floorplan (outline,

@@ -68,6 +68,69 @@ global and detailed routing.
      - 39,908
      - 188,621 with fill
      - r1_first_route.rst
+   * - R2
+     - 2584556 (RTL of 843a0e2), outside CI
+     - 2
+     - detailed route, fill, GDS
+     - +4.3 (extracted, clock tree built)
+     - 0.0
+     - +7.7 (FF)
+     - none
+     - 4
+     - 40,155
+     - 105,028 without fill
+     - r2_first_route.rst
+   * - R3
+     - working tree before 8b4f55c
+     - 2
+     - detailed route, fill, GDS
+     - -3.8 (extracted)
+     - -3.8
+     - +6.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - r4_fixed_outline.rst
+   * - R4
+     - 8b4f55c
+     - 2
+     - detailed route, fill, GDS
+     - +0.9 (extracted)
+     - 0.0
+     - +9.4 (FF)
+     - none
+     - 0
+     - 43,543
+     - 105,479 without fill
+     - r4_fixed_outline.rst
+
+From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
+the flow's own timer; the sign-off runs below give the command's own figures.
+
+Sign-off runs (the whole command):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - verdict
+     - failed checks
+     - setup, hold (ps)
+     - record
+   * - S1
+     - R2
+     - FAIL, 17 passed
+     - structure, crossings, electrical, equiv, rtl, power, ir, gatesim, clocks, routing, record
+     - +5.3, +7.5
+     - r2_first_route.rst
+   * - S3
+     - R4
+     - FAIL, 27 passed
+     - clocks (slew at TT on 7 pins)
+     - +5.9, +9.8
+     - r4_fixed_outline.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
