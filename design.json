@@ -84,7 +84,8 @@
    "+test=errors",
    "+test=cases2",
    "+test=timing",
-   "+test=stress +seed=3"
+   "+test=stress +seed=3",
+   "+test=fragment +seed=4"
   ]
  },
  "spec": "doc/plan.rst",

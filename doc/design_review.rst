@@ -293,8 +293,11 @@ wait the specification leaves open:
 * the allocator's settle bit (seed 2): seen only when a commit reaches the run writer within a
   few cycles of a free, and the interface lets such a commit count the freed space or not.
 
-Two survivors of the second draw could be caught by a test that is not written yet, and stay
-open as weaknesses: a span tree node of the allocator and bit 4 of the run writer's capacity.
-A bench run that fragments the cache and checks FULL and read-back against the bench's own view
-of the free spans should catch both. Four control survivors of the second draw (numbers 97,
-105, 107 and 108 in its table) were not analysed; the control bar passes with them.
+A fragmentation run (``+test=fragment``) fills the cache, frees every other type, refills
+against the bench's own free-span model and sweeps a one-chunk hole across every chunk. It
+catches the allocator's span tree node of the second draw, which then reads 27 of 30 and 16 of
+20. Bit 4 of the run writer's capacity survives it: the flipped capacity differs from the true
+one only by 0 or 16, and in a script that enumerated every span length from 0 to 256 chunks its
+"no capacity left" test fired at the same write, so no port shows it. That is a short
+enumeration, not a proof. Four control survivors of the second draw (numbers 97, 105, 107 and
+108 in its table) were not analysed; the control bar passes with them.
