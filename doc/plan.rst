@@ -1057,7 +1057,9 @@ across two clocks of very different flop counts.
 The flops of every ``dtfe_reset_sync`` and ``dtfe_sync`` stay out of the chains, and no
 chain starts or ends on one. ASAP7's scan flop has only an inverted output, so a chain of L
 flops inverts the shifted data when L is odd, and the shift simulation allows for it.
-``scan_en`` gets its own buffer tree.
+``scan_en`` gets its own buffer tree. Every ``scan_in`` and ``scan_out`` passes an AND gate
+with ``test_mode``, so that in functional mode no chain end is a port register and every
+``scan_out`` stays low, as the RTL ties it.
 
 In shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, the clock gates
 pass the clock, the synchronized resets are held released, and the macros' chip enables
