@@ -104,6 +104,18 @@ global and detailed routing.
      - 43,543
      - 105,479 without fill
      - r4_fixed_outline.rst
+   * - R5
+     - b3961f5
+     - 2
+     - ECO after fill, GDS
+     - +2.9 (extracted)
+     - 0.0
+     - +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - 105,480 without fill
+     - r5_clock_eco.rst
 
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
@@ -131,6 +143,12 @@ Sign-off runs (the whole command):
      - clocks (slew at TT on 7 pins)
      - +5.9, +9.8
      - r4_fixed_outline.rst
+   * - S4
+     - R5
+     - FAIL, 27 passed
+     - clocks, only on two pending rows made stale by the ECO
+     - +5.0, +9.8
+     - r5_clock_eco.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
