@@ -1,5 +1,5 @@
-R5: ECO on the clock leaf, and the whole sign-off S4
-====================================================
+R5: ECO on the clock leaf, and the whole sign-off runs S4 and S5
+=================================================================
 
 Run R5 is R4's flow with the ECO stage added after fill (commit b3961f5; RTL and outline as at
 freeze). The stage measured clock-pin slew at TT in a session with that corner alone, found
@@ -32,9 +32,24 @@ run shared the machine, and gave no verdict::
              power_mw=127.11 ir_drop_pct=1.04 cell_area_um2=15985 wire_length_um=1.0216e+06
 
 Every check passed on its own items, and the clocks check failed only on the two pending rows
-that the ECO had made stale. The rows are removed. A whole run with the empty pending list has
-not been made, so the design has no SIGNOFF PASS yet; a ``--only clocks`` run with the empty
-list is recorded below where it finished.
+that the ECO had made stale. The rows are removed, and ``signoff/pending`` is empty from commit
+d445e8b on.
+
+Sign-off S5, the whole command with ``--record`` and the empty pending list, ``-j 8``, 59
+minutes, on a fresh build of commit d445e8b on a new machine. The flow rebuilt R5 to the same
+final DEF (the same figures in ``final_slack.txt``, one clock net split, no router violation),
+and the run gave::
+
+    PASS  clocks       16 of 16 items passed, 3518 s
+            slew/func/TT: 48.454 ps (at most 60), u_xbar/g_bank[3].u_bank/read_run[76]$_DFF_P_/CLK; 0 of 20054 pins over
+            port_skew/func/SS/clk: 0.023932 ns (at most 0.04235); 0 of 1065 port registers over
+    PASS  ir           2 of 2 items passed, 3200 s
+            drop/VDD: 1.0413 % (at most 3), 6.56 mV at u_iov/u_start_bank2/u_macro
+    PASS  mutants      2 of 2 items passed, 3185 s
+    SIGNOFF PASS dtfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are those of S4 to the digit, so the file is unchanged. The
+project's own checks (``make own-checks``) passed on the same build.
 
 Notes that limit what S4 shows are those of S3: 197 of 62,405 rtl compare points rest on random
 cycles, the DRC deck ran on a sample of windows, macro power is Liberty's and the

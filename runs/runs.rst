@@ -149,6 +149,12 @@ Sign-off runs (the whole command):
      - clocks, only on two pending rows made stale by the ECO
      - +5.0, +9.8
      - r5_clock_eco.rst
+   * - S5
+     - R5, rebuilt at d445e8b
+     - SIGNOFF PASS, 28 passed
+     - none
+     - +5.0, +9.8
+     - r5_clock_eco.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
