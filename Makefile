@@ -4,9 +4,9 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/dtfe.toml
 OUT := build
 
-.PHONY: ci model vectors vectors-check bench early check-slack routed own-checks signoff clean
+.PHONY: ci model vectors vectors-check bench early check-slack routed own-checks views signoff clean
 
-ci: model vectors-check bench place early check-floorplan check-slack eco routed equivalence own-checks
+ci: model vectors-check bench place early check-floorplan check-slack eco routed equivalence own-checks views
 
 # MODEL AND BENCH
 model:
@@ -27,6 +27,7 @@ bench:
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 include tools/netsim.mk
 
 early: $(OUT)/dtfe/placed.def
@@ -51,9 +52,9 @@ routed: $(OUT)/dtfe/final.def
 own-checks: check-cells check-macros check-port-clocks scan-sim reset-sim
 
 # WHOLE SIGN-OFF
-# Every check of the command on the GDS, then the project's own checks.
+# Every check of the command on the GDS, then the project's own checks and the hand-off views.
 signoff: $(OUT)/dtfe/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/signoff/dtfe; status=$$?; $(MAKE) -k own-checks && exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/signoff/dtfe; status=$$?; $(MAKE) -k own-checks views && exit $$status
 
 clean:
 	rm -rf $(OUT)/dtfe $(OUT)/signoff $(OUT)/vectors

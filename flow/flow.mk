@@ -87,7 +87,7 @@ $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/filled.def $(RESULTS_DIR)/eco.inputs
 	$(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || (tail -30 $(LOG_DIR)/eco_measure.log; false)
 	$(PNR) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || (tail -30 $(LOG_DIR)/eco.log; false)
 
-$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.def ;
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.def ;
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/gds.inputs
 	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd out=$@ \

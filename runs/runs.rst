@@ -197,3 +197,5 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 5
      - 4.00
      - all seven runs passed; mutants 27 of 30 and 19 of 20 (b3_bench.rst)
+
+Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``).

@@ -1,0 +1,29 @@
+source flow/libraries.tcl
+set results $::env(RESULTS_DIR)
+set views $::env(VIEWS_DIR)
+set view $::env(VIEW)
+set_thread_count $::env(NUM_CORES)
+
+# ABSTRACT
+# Every layer that the block uses is blocked over the whole die, and the pins keep their own shapes.
+if {$view eq "lef"} {
+  read_lefs
+  read_db $results/final.odb
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  exit
+}
+
+# TIMING MODEL, ONE CORNER
+# Each session loads the cells of its own corner only, since with two corners loaded the fast model gets
+# the slow clock-to-output delays.
+set corner [string toupper $view]
+read_lefs
+foreach file [corner_liberty $corner] {
+  read_liberty $file
+}
+read_db $results/final.odb
+read_spef $results/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $views/$::env(DESIGN_NAME)_$view.lib
