@@ -4,6 +4,9 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/dtfe.toml
 OUT := build
 
+# The installed flow scripts, unless the shell names another copy
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: ci model vectors vectors-check bench early check-slack routed own-checks views signoff clean
 
 ci: model vectors-check bench place early check-floorplan check-slack eco routed equivalence own-checks views
