@@ -299,5 +299,41 @@ catches the allocator's span tree node of the second draw, which then reads 27 o
 20. Bit 4 of the run writer's capacity survives it: the flipped capacity differs from the true
 one only by 0 or 16, and in a script that enumerated every span length from 0 to 256 chunks its
 "no capacity left" test fired at the same write, so no port shows it. That is a short
-enumeration, not a proof. Four control survivors of the second draw (numbers 97, 105, 107 and
-108 in its table) were not analysed; the control bar passes with them.
+enumeration, not a proof.
+
+Four control survivors of the second draw (numbers 97, 105, 107 and 108 in its table) were
+left from that run. We traced each to the ports, and three now fail a bench run:
+
+* the invalidate flag of the port broadcast held at 0 (97). Requests stalled before an
+  invalidation are then not turned into error segments. The S3 case re-committed the handle
+  with four runs, fewer than the stalled requests reached, so they read old runs of the same
+  owner, which the interface allows. ``+test=review`` now repeats the case with a 16-run type,
+  and the stalled requests then return the new type's runs.
+* the struct test of the walker's node build held at 0 (107). A struct then reads the entry
+  named by its child field as a node, although a struct ignores that field, and fails with
+  FORMAT when the entry is a member. The type case ``struct_with_an_unused_child_field``, whose
+  child field names its second member, must commit with OK in ``+test=cases2`` and
+  ``+test=timing``.
+* the directory fill condition of port 1's cached handle held at 1 (108). The handle then
+  follows every directory read of the port, including one that returns in the completion cycle
+  of the handle it reads and is dropped. The port keeps the new handle with the count of its
+  previous entry and answers runs past that count, but within the new one, with error segments.
+  ``+test=review`` now has every port ask once for a valid handle and seven times for the
+  handle a commit is about to take, with the completion shifted over eight cycles.
+
+The fourth, the returning-entry hit in the queue head's count check of port 2 (105), survives.
+It matters only for a request whose directory entry returns in the cycle it leaves the head.
+Its count is then resolved one cycle later, in the index register, from the entry that the
+cache took at that edge, so the outcome is the same. Only a request past its run count
+behaves differently: it asks for its bank before its error is known, and its read can take the
+bank from another port for one cycle. The unmodified design does the same for a past-count
+miss that resolves in the index register. In a directed run of 64 request patterns, outside
+the bench, the mutant changed port 2's own output in none and in three moved one of port 3's
+segments by a cycle, which the unmodified design also does when the same request resolves in
+the index register. The interface does not say whether a request past its count reads its
+bank, and a lost arbitration is a conflict, so no port check can separate the two. This rests
+on that trace and run, not on a proof.
+
+With these tests the mutant check gives 28 of 30 and 19 of 20 on the first draw (survivors 13,
+30 and 91, the first three above) and 27 of 30 and 19 of 20 on the second (survivors 4, 8, 23
+and 105).

@@ -197,5 +197,14 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 5
      - 4.00
      - all seven runs passed; mutants 27 of 30 and 19 of 20 (b3_bench.rst)
+   * - B4
+     - d445e8b with the survivor tests of the next commit
+     - 2
+     - 3,018
+     - 1
+     - 1.02
+     - 5
+     - 4.00
+     - all runs passed; mutants 28 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2)
 
 Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``).
