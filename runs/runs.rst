@@ -198,7 +198,7 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 4.00
      - all seven runs passed; mutants 27 of 30 and 19 of 20 (b3_bench.rst)
    * - B4
-     - d445e8b with the survivor tests of the next commit
+     - e172984 (its tests on d445e8b)
      - 2
      - 3,018
      - 1
