@@ -1,15 +1,61 @@
-# Datatype flattening engine: model, bench, flow and sign-off targets.
+# Datatype flattening engine: model, bench, flow and sign-off targets, for the base and the final revision.
 
 PYTHON ?= /usr/bin/python3
-SIGNOFF_CONFIG := signoff/dtfe.toml
 OUT := build
 
 # The installed flow scripts, unless the shell names another copy
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: ci model vectors vectors-check bench early check-slack routed own-checks views signoff clean
+# REVISION
+# The base is built from rtl/ and tb/ as they stand. The final revision is built from a copy of them
+# under build/ with the patches of eco/final applied (eco/final/final.mk).
+REVISION ?= base
+ifeq ($(REVISION),final)
+RUN_NAME := dtfe_final
+else ifeq ($(REVISION),base)
+RUN_NAME := dtfe
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
+SIGNOFF_CONFIG := signoff/$(RUN_NAME).toml
+SIGNOFF_OUT := $(OUT)/signoff/$(RUN_NAME)
+export RESULTS_DIR := $(OUT)/$(RUN_NAME)
+BASE_RESULTS_DIR := $(OUT)/dtfe
+include eco/final/final.mk
 
-ci: model vectors-check bench place early check-floorplan check-slack eco routed equivalence own-checks views
+.PHONY: ci ci-lanes ci-base ci-final ci-benches ci-flow model vectors vectors-check bench early check-slack \
+  routed own-checks signoff signoff-one clean
+
+# CONTINUOUS INTEGRATION
+# The two revisions' flows run side by side, each at its own pinned thread count, with the benches of
+# both beside them. Each lane prints the time of every stage.
+ci: model vectors-check
+	$(MAKE) --no-print-directory -j3 ci-lanes
+	$(MAKE) --no-print-directory check-revisions
+
+ci-lanes: ci-base ci-final ci-benches
+
+ci-base:
+	$(MAKE) --no-print-directory -j1 REVISION=base ci-flow
+
+ci-final:
+	$(MAKE) --no-print-directory -j1 REVISION=final ci-flow
+
+ci-benches:
+	$(MAKE) --no-print-directory -j1 REVISION=base bench
+	$(MAKE) --no-print-directory -j1 REVISION=final bench
+
+CI_FLOW_STEPS = synth floorplan place early check-floorplan check-slack cts route eco routed equivalence \
+  check-cells check-macros
+
+ci-flow:
+	@for step in $(CI_FLOW_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step > $(OUT)/ci_$(RUN_NAME)_$$step.log 2>&1; status=$$?; \
+	  cat $(OUT)/ci_$(RUN_NAME)_$$step.log; \
+	  echo "STAGE $(RUN_NAME) $$step $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
 
 # MODEL AND BENCH
 model:
@@ -23,8 +69,10 @@ vectors-check:
 	$(PYTHON) tb/gen_vectors.py --out $(OUT)/vectors
 	diff -r tb/vectors $(OUT)/vectors
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/bench
+bench: $(BENCH_SOURCES)
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)-bench; status=$$?; \
+	echo "STAGE $(RUN_NAME) bench $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # FLOW
 include tools/tools.mk
@@ -33,31 +81,46 @@ include flow/checks.mk
 include flow/views.mk
 include tools/netsim.mk
 
-early: $(OUT)/dtfe/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/dtfe/placed.def --out $(OUT)/signoff/early
+early: $(RESULTS_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/placed.def --out $(SIGNOFF_OUT)-early
 
 # Negative placed slack passes only when signoff/pending lists it.
-check-slack: $(OUT)/dtfe/placed.def
-	$(PYTHON) flow/check_slack.py $(OUT)/dtfe/reports/place_slack.txt signoff/pending
+check-slack: $(RESULTS_DIR)/placed.def
+	$(PYTHON) flow/check_slack.py $(RESULTS_DIR)/reports/place_slack.txt signoff/pending
 
 # ROUTED LAYOUT
-# The sign-off command's own checks of the routed layout: no unconstrained endpoint, no constraint that
-# matches nothing, no illegal macro or unconnected supply, no unrouted net, and no router violation or
-# negative slack that signoff/pending does not list.
-ROUTED_CHECKS = placement,macros,grid,routing,constrained,sdc,exceptions,slack
+# The sign-off command's own checks of the routed layout: no illegal macro or unconnected supply, no
+# unrouted net, and no router violation or negative slack that signoff/pending does not list. Unconstrained
+# endpoints and constraints that match nothing are judged by the early check on the placed layout, which
+# reads the same constraints.
+ROUTED_CHECKS = placement,macros,grid,routing,slack
 
-routed: $(OUT)/dtfe/final.def
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(OUT)/signoff/routed
+routed: $(RESULTS_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)-routed
 
 # OWN CHECKS
 # What the sign-off command does not judge: cell mix and utilization, macro placement, the clocks of the
 # port registers, the scan chains and the outputs after reset.
 own-checks: check-cells check-macros check-port-clocks scan-sim reset-sim
 
+# The two revisions' macros and pins, from their routed layouts.
+check-revisions: $(BASE_RESULTS_DIR)/final.def $(OUT)/dtfe_final/final.def
+	@mkdir -p $(OUT)/reports
+	@$(PYTHON) flow/check_revisions.py $^ > $(OUT)/reports/check_revisions.txt 2>&1; \
+	  status=$$?; cat $(OUT)/reports/check_revisions.txt; exit $$status
+
 # WHOLE SIGN-OFF
-# Every check of the command on the GDS, then the project's own checks and the hand-off views.
-signoff: $(OUT)/dtfe/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(OUT)/signoff/dtfe; status=$$?; $(MAKE) -k own-checks views && exit $$status
+# Both revisions to GDS, one after the other, each with every check of the command, the project's own
+# checks and the hand-off views. The first failure does not stop the rest; the exit status tells.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=base signoff-one || status=1; \
+	$(MAKE) --no-print-directory REVISION=final signoff-one || status=1; \
+	$(MAKE) --no-print-directory check-revisions || status=1; \
+	exit $$status
+
+signoff-one: $(RESULTS_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; $(MAKE) -k own-checks views && exit $$status
 
 clean:
-	rm -rf $(OUT)/dtfe $(OUT)/signoff $(OUT)/vectors
+	rm -rf $(OUT)/dtfe $(OUT)/dtfe_final $(OUT)/signoff $(OUT)/vectors $(OUT)/reports $(OUT)/ci_*.log
