@@ -511,26 +511,81 @@ Nested types
 
 The throughput goals cover one-level types. For a nested type the walk takes at most
 
-    G + P1 + 8*P8 + Q + 40 cycles,
+    G + P1 + 8*P8 + Q + M + R + C + 10*N + 40 cycles,
 
-where G is the number of groups issued, P1 the pushes of a further instance of the child of
-a vector or contiguous frame (one cycle each, adders only), P8 every other push (child node
-read, walker multiplier and the push itself, at most 8 cycles), and Q the number of pops
-(one each). The root's own setup and finish lie within the 40 cycles. An indexed list with
-per-block lengths adds its extra group cycles. A skipped empty instance costs nothing.
+counted over the whole walk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - counts
+     - cycles each
+   * - G
+     - groups issued, including the one group of each dense struct member
+     - 1
+   * - P1
+     - pushes of a further instance of the child of a vector or contiguous frame (adders only)
+     - 1
+   * - P8
+     - every other push (child node read, walker multiplier and the push itself)
+     - at most 8
+   * - Q
+     - pops, with a pop of an instance that packed nothing back to a struct counted twice
+     - 1
+   * - M
+     - member setups, one for each member of each struct instance walked
+     - 1
+   * - R
+     - member setups whose entry is not in the held member pair and is read
+     - 1 more
+   * - C
+     - member-child reads, for a member child that is not the byte and not the held one
+     - 1
+   * - N
+     - members over a child that is not dense, of which no instance is walked
+     - at most 10
+
+The root's own setup and finish lie within the 40 cycles. An indexed list with per-block
+lengths adds its extra group cycles. A skipped empty instance costs nothing beyond N.
 
 The walker keeps each frame's setup when it pops back to it, so a further instance of a
-nested child pushes in one cycle, and a slow push takes 7 cycles. A struct is the exception
-to the bound above. The walker holds both entries of one member read and the extent and
-dense flag of the last member child, so a struct of at most two members meets the bound,
-but a struct with more members reads each member entry and member child again in every
-instance, at several cycles each. A vector of 50 instances of a struct of four dense members
-took 814 cycles against the bound's 347 in the walker's own harness. The bound does not yet
-count these reads, and we list this as an open weakness.
+nested child pushes in one cycle, and a slow push takes 7 cycles.
 
-As an example, a vector of 100 rows, each a non-dense vector of 50 doubles with stride 2,
-at six lanes: G = 100 * ceil(50/6) = 900, one slow push, 99 fast pushes and 100 pops, so
-at most 900 + 99 + 8 + 100 + 40 = 1,147 cycles.
+A struct sets up each member in ``MEMBER_ENTRY``, then in ``MEMBER_CHILD`` when it needs the
+member child's extent and dense flag. The request for the member's entry goes out in the cycle
+that issues the previous member's group, pops its last instance or pushes the struct, so those
+cycles are already counted. ``MEMBER_ENTRY`` takes one cycle when the entry is held and two when
+it is read, because a node buffer read returns two cycles after its request. ``MEMBER_CHILD``
+takes the one cycle of a read that is issued straight from the entry. The walker then goes back
+to ``WALK``, where a dense member issues its group (G) and requests the next entry in the same
+cycle.
+
+Two registers save reads, and both hold whatever frame they were last loaded for:
+
+* The member pair holds both entries that the last member read brought (entries e and e+1).
+  A struct of one or two members so reads its entries in its first instance only, while a
+  struct of three or more members reads ceil(count/2) pairs in every instance, and a nested
+  struct read in between replaces the pair.
+* The member child holds the extent and dense flag of the last member-child read. Consecutive
+  members over one child read it once, and members over different children read their child
+  in every instance.
+
+A member over a child that is not dense, with a block length of 0 or a child already found
+empty, costs the skip in ``WALK`` and one more ``WALK`` cycle for the next member's request.
+When the held setup is not that of the member's child, the walker first builds it, in at most 8
+cycles, so N is charged 10. After a pop of an instance that packed nothing, the struct also
+requests its next member one cycle late, which Q counts.
+
+As an example, a vector of 50 instances of a struct of four dense members over four different
+children at two lanes: G = 200, one slow push, 49 fast pushes, Q = 50, M = 200, R = 100 (the
+first and third member of every instance) and C = 200, so at most 200 + 49 + 8 + 50 + 200 + 100 +
+200 + 40 = 847 cycles. Each instance takes 16 cycles: four group cycles, six
+``MEMBER_ENTRY`` cycles, four ``MEMBER_CHILD`` cycles, the pop and the push.
+
+A vector of 100 rows, each a non-dense vector of 50 doubles with stride 2, at six lanes:
+G = 100 * ceil(50/6) = 900, one slow push, 99 fast pushes and 100 pops, so at most 900 + 99 + 8 +
+100 + 40 = 1,147 cycles.
 
 DMA latency
 ~~~~~~~~~~~
