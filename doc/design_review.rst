@@ -3,7 +3,9 @@ Datatype flattening engine: design review
 
 The plan was reviewed twice before design work, each time by reviewers who had no part in
 it and worked concrete cases through it. The first review found R1 to R20, the second S1 to
-S6. Every finding is fixed in the specification. The table gives the failing case, its
+S6. The final revision's part of the plan, the subarray constructor, had a review of its own
+with the base's specification at hand, which found F1 to F6. Every finding is fixed in the
+specification. The table gives the failing case, its
 severity, the fix and the test or run that covers it.
 
 Bench runs are named by the plusargs of the top testbench (``+test=workload``,
@@ -169,11 +171,13 @@ cases. Runs of the flow are named by their record.
      - In the final revision a subarray at level 15 needs 18 frames, and expansion can pass
        512 entries.
      - minor
-     - Depth and entry count are checked after expansion.
-     - the final revision's bench, planned with the final RTL drop; in the base,
+     - Depth and entry count are checked after expansion. F2 and F6 later replaced this:
+       a subarray takes one frame, or two for three dimensions, counted as pushed, and
+       writes no entries.
+     - tests/test_model.py::test_three_dimensions_take_two_frames; in the base,
        tests/test_model.py::test_case_flattening with subarray_in_the_base_revision
        (FORMAT)
-     - model test passed; the final revision's bench not written yet
+     - model tests passed; the final revision's bench not written yet
    * - R17
      - A 2-bit kind leaves no code with which the base can reject the subarray.
      - minor
@@ -271,6 +275,64 @@ cases. Runs of the flow are named by their record.
      - ``+test=resets`` (both resets at random phases and at their minimum length, from a
        random start state); the sign-off clock-domain crossing check
      - passed in bench run B3; the sign-off crossing check passed on the routed layout (run S3)
+   * - F1
+     - Entries are not self-typed. A base struct root whose member at entry 1 names child 4
+       has 4 in bits 2:0, and a pass over the beats that took it for a subarray node would
+       read a count of 0 and end with FORMAT a descriptor that the base commits. An indexed
+       list (4, 9, 17, 30) does the same.
+     - serious
+     - A subarray is expanded only where the walker decodes a node it reached through the
+       tree, with no pass over the beats and no write to the node buffer.
+     - tests/test_model.py::test_entries_with_a_4_in_bits_2_to_0_are_never_nodes;
+       tests/test_model.py::test_base_cases_give_the_same_runs_in_the_final_revision (every
+       type case, two to seven lanes);
+       tests/test_model.py::test_random_base_types_give_the_same_runs_in_the_final_revision
+     - passed in the model tests; the final revision's bench not written yet
+   * - F2
+     - C order, dense doubles, sizes (2100, 900), subsizes (2100, 100). With one vector level
+       of block length 1 for each dimension every row is its own frame, and the next row's
+       first piece never folds into it, so the commit writes 2,100 runs and ends FULL on an
+       empty cache after about 109,000 cycles. A 3-D subarray took 4 frames.
+     - serious
+     - The innermost dimension is the block length of a vector over the element. One or two
+       dimensions take one frame and three take two.
+     - tests/test_model.py::test_wide_matrix_rows_fold_to_one_run_within_the_bound (one run,
+       bound of 1,114 cycles at two lanes);
+       tests/test_model.py::test_three_dimensions_take_two_frames (3-D at frame 15 commits,
+       at frame 16 FORMAT)
+     - passed in the model tests; the final revision's bench not written yet
+   * - F3
+     - A contiguous root of 2 over a subarray of doubles, sizes (4, 4), subsizes (2, 2),
+       extent field 16. MPI gives (0, 16), (32, 16), (16, 16), (48, 16), and an extent
+       rewritten to 128 by the engine put the second corner at 128 and 160.
+     - serious
+     - The host's extent field stands and the engine never rewrites it.
+     - tests/test_model.py::test_resized_subarray_keeps_its_extent (two to seven lanes)
+     - passed in the model tests; the final revision's bench not written yet
+   * - F4
+     - A root subarray of a 2048 x 2048 double array (extent 2^25 bytes), subsizes (16, 16)
+       at starts (1000, 1000), got RANGE from a check of its own extent, which nothing reads.
+       A 1024^3 double array at start (1023, 0, 0) has a start offset over 2^32.
+     - serious
+     - The start offset is a 48-bit addition to the instance base, and an extent is checked
+       only where a parent multiplies by it.
+     - tests/test_model.py::test_large_root_arrays_commit (both arrays, with their runs)
+     - passed in the model tests; the final revision's bench not written yet
+   * - F5
+     - Both full flows at half the threads each, with views and netlist simulations, take
+       about 120 minutes on every landing, against the requirements' aim of 30.
+     - serious
+     - The aim stays 30 minutes. Both flows run side by side with the bench and mutants, and
+       views and netlist simulations move to ``make signoff``.
+     - CI's stage times for both revisions, in the README
+     - not measured yet, since the final revision's flow is not in CI
+   * - F6
+     - Expansion entries appended after a descriptor of 286 entries could pass 512.
+     - minor
+     - No entries are written (the fix of F1).
+     - tests/test_model.py::test_subarrays_fill_the_512_entries_without_expansion_entries
+       (127 subarrays in a descriptor of 512 entries commit)
+     - passed in the model tests; the final revision's bench not written yet
 
 Surviving mutants
 -----------------

@@ -257,6 +257,34 @@ that samples ``desc_done_valid`` high sees the new type. A request taken earlier
 an error segment or the new type, because its handle is looked up when it reaches the head
 of the port's queue, which may be after the completion.
 
+Subarray descriptors (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision also takes subarray nodes (kind 4). The descriptor encoding of the
+subarray is not yet approved in the host driver interface, so both revisions are delivered
+with the same ports. The base answers a descriptor whose walk reaches a kind-4 node with
+FORMAT, as it does for any unused kind. Descriptors without a subarray commit with the same
+status, runs and cycles in both revisions, including those whose member, list or slot
+entries carry a 4 in bits 2:0, because only nodes reached through the tree are decoded as
+nodes.
+
+A subarray node uses two encodings that the base does not have:
+
+* node bit 5 is the order flag of a subarray, 0 for C order (last dimension fastest) and 1
+  for Fortran order (first dimension fastest). It stays a spare bit, which must be zero, on
+  every other kind;
+* the node's list pointer names the first of count dimension entries (1 to 3), dimension 0
+  first in both orders. Each holds size, subsize and start in elements of the child, with
+  bits 127:72 zero.
+
+Bit positions are in the specification's tables Node entry and Dimension entry. In the
+final revision the commit ends with FORMAT, on top of the base's causes, for a dimension
+count of 0 or over 3, a subsize over its size, a start plus subsize over its size, the
+per-block flag on a subarray, a spare dimension bit set, or a dimension entry at or beyond
+the entry count. It ends with RANGE, on top of the base's causes, when a subarray's start
+offset or byte step (of its rows, or of its planes in three dimensions) leaves the signed
+48-bit range. The status codes are unchanged.
+
 DMA ports
 ---------
 

@@ -5,8 +5,9 @@ The engine takes type-commit descriptors from the adapter's command processor, w
 type tree, and stores its flattened form as runs in an IOV cache of 2,048 runs. Four DMA
 segment ports read a committed type back as 96-bit segments, one per port per cycle. It is
 built in ASAP7 at 1.18 GHz (847 ps) as one flat level with 21 SRAM macros. Two revisions
-share one outline: the base, described here, and the final revision, which adds the subarray
-constructor.
+share one outline: the base and the final revision, which adds the subarray constructor.
+Everything here holds for both revisions except where a rule names the final revision, and
+the subarray kind has a section of its own.
 
 The package ``dtfe_pkg`` fixes the field layouts, and the tables below give them with bit
 positions. Ports, transfer rules, registers and the outcome of colliding requests are in
@@ -78,11 +79,15 @@ written and no handle becomes valid.
        that does not match the entry count; a node kind other than 0 to 3 (the final revision
        adds 4); a spare node bit set, or the per-block flag on a kind other than indexed;
        a spare member or slot bit set; a child or list entry at or beyond the entry count;
-       a walk deeper than 16 frames
+       a walk deeper than 16 frames. The final revision adds, for a subarray: a dimension
+       count of 0 or over 3, a subsize over its size, a start plus subsize over its size,
+       and a spare dimension bit set
    * - RANGE
      - 2
      - a packed size of 2^24 bytes or more; a block length of 2^24 or more; an offset, base
-       or byte stride outside the signed 48-bit range; the walker step limit of 2^30 steps
+       or byte stride outside the signed 48-bit range; the walker step limit of 2^30 steps.
+       The final revision adds a subarray's start offset or byte step outside the signed
+       48-bit range
    * - FULL
      - 3
      - no free handle; the runs reach an allocated chunk or the end of the cache
@@ -151,6 +156,100 @@ X is the expected next base R.base + R.count * R.stride, and Y is R.base + R.len
 At the end of the commit R is written out if it holds a run. A run of count 1 has stride 0.
 The run's packed byte position is that of its first byte.
 
+Subarray kind (final revision)
+------------------------------
+
+The final revision adds node kind 4, the subarray, with the semantics of the subarray
+datatype constructor of "MPI: A Message-Passing Interface Standard", Version 4.0, section
+5.1.3, Subarray Datatype Constructor. A subarray node describes an array of one to three
+dimensions whose elements are instances of its child (extent E), and selects the block of
+the given subsizes at the given starts. In C order the last dimension runs fastest, in
+Fortran order the first. The blocks of one instance come in the order of the selected
+elements, innermost dimension fastest. The base rejects kind 4 with FORMAT.
+
+The node's extent field is its extent as its parent sees it. The host writes it as for every
+node, normally product(size) x E, so that a vector of subarrays steps by whole arrays. A
+resized subarray keeps the value that the host wrote, and the engine never rewrites it. The
+dense flag keeps its meaning: the host may set it only when one instance is exactly the block
+[0, extent), as for a whole array of a dense element, and the engine then hands an instance
+to a lane whole and reads none of its dimension entries.
+
+Expansion at decode
+~~~~~~~~~~~~~~~~~~~
+
+The walker expands a subarray where it decodes a node that it reached through the tree, as
+the root or as a child. Entries are not self-typed, so no pass over the beats could tell a
+subarray node from a member, list or dimension entry that carries a 4 in bits 2:0, and none
+is made. The expansion writes nothing to the node buffer, and the 512-entry limit is the
+base's.
+
+We order the dimensions outermost first by the order flag, so dimension 0 is outermost in C
+order and dimension count-1 in Fortran order. The innermost is called inner, the next one out
+middle and the third outer. The subarray decoder beside the walker
+(``u_walker.u_subarray``) reads the dimension entries and turns one instance at base B into
+frames of the base's kinds:
+
+* a rows frame, which is a vector over the child with count subsize[middle] (1 for one
+  dimension), block length subsize[inner] and stride size[inner] child extents;
+* for three dimensions, an outer frame of subsize[outer] planes at a byte step of
+  size[middle] x size[inner] x E, each of which pushes a rows frame;
+* the start offset O, the sum over the dimensions k of start[k] x E x the sizes of every
+  dimension inside k, a 48-bit value added to B.
+
+The rows of a dense child therefore go to the lanes whole, in groups of ``LANES`` rows that
+never mix planes, and fold into runs exactly as the blocks of a base vector do. A child that
+is not dense is pushed instance by instance from the rows frame, as under a base vector.
+
+For example, take doubles, sizes (3, 4), subsizes (2, 2) and starts (1, 1). In C order the
+rows frame is vector(2, 2, 4) and O = (1 x 4 + 1) x 8 = 40, which gives the blocks (40, 16)
+and (72, 16). In Fortran order dimension 0 is inner, the rows frame is vector(2, 2, 3) and
+O = (1 + 1 x 3) x 8 = 32, which gives (32, 16) and (56, 16). A contiguous root of 2 over a
+subarray of doubles with sizes (4, 4), subsizes (2, 2), starts (0, 0) and an extent field of
+16 gives (0, 16), (32, 16), (16, 16) and (48, 16).
+
+Depth and errors
+~~~~~~~~~~~~~~~~
+
+A subarray of one or two dimensions holds one frame, like any node that is not dense, and a
+subarray of three holds two, the outer frame and the rows frame of the plane. The depth check
+counts frames as they are pushed, so a three-dimensional subarray can sit at frame 15 at the
+deepest, with its rows frames at frame 16 and a dense child.
+
+A subarray ends the commit with FORMAT for a dimension count of 0 or over 3, a subsize over
+its size, a start plus subsize over its size, the per-block flag, a dimension entry with bits
+127:72 not zero, or a dimension entry at or beyond the entry count. It ends the commit with
+RANGE when the start offset, the byte step of the rows (size[inner] x E), the byte step of
+the planes or the base B + O leaves the signed 48-bit range, and for every base cause, such
+as a row of 2^24 bytes or more. The decoder makes these checks on every instance it decodes,
+before it looks for a subsize of 0. A subsize of 0 gives an instance with no blocks and no
+frames, and the base's empty-node rule marks the node empty.
+
+The subarray's own extent is read only where a parent multiplies by it, as for every node.
+A root subarray of a 2048 x 2048 double array (2^25 bytes, more than the field holds) with
+subsizes (16, 16) at starts (1000, 1000) commits as one run, and so does a plane of a 1024^3
+double array at start (1023, 0, 0), whose start offset of 1023 x 2^23 bytes is over 2^32.
+
+Cycle cost
+~~~~~~~~~~
+
+A descriptor in which the walk reaches no kind-4 node takes exactly the base's cycles in the
+final revision. The decode of one subarray instance takes at most 24 cycles: the node read,
+the dimension reads, the decoder's products, the frame setup and the pushes of the instance
+frame and, for three dimensions, of the first plane. The nested-type bound (section Nested
+types) gains a term for it in the final revision:
+
+    G + P1 + 8*P8 + 24*PS + Q + M + R + C + 10*N + 40 cycles,
+
+where PS counts subarray decodes, a root subarray and every instance of a subarray child
+included. A decoded instance is not counted again in P1 or P8. A further plane of a
+three-dimensional subarray is a push of one cycle in P1, and the pop of every plane and of
+every decoded instance below the root counts in Q.
+
+For example, a C-order subarray of dense doubles with sizes (2100, 900) and subsizes
+(2100, 100) is one rows frame, vector(2100, 100, 900). It folds to the single run
+(0, 800, 7200, 2100), and at two lanes G = 1,050 and PS = 1, so it commits in at most
+1,050 + 24 + 40 = 1,114 cycles.
+
 Data formats
 ------------
 
@@ -191,17 +290,19 @@ entries, and which is which follows from the tree.
      - per-block
      - indexed only: the list holds slots with lengths
    * - 5
-     - spare
-     - zero
+     - order
+     - final revision, subarray only: 0 C order, 1 Fortran order; zero on every other kind
+       and in the base
    * - 14:6
      - child
      - entry of the child node; 0 is the one-byte element
    * - 23:15
      - list
-     - first entry of the list (indexed and struct)
+     - first entry of the list (indexed and struct) or of the dimension entries
+       (subarray)
    * - 47:24
      - count
-     - blocks, instances, list elements or members
+     - blocks, instances, list elements, members or dimensions (1 to 3)
    * - 71:48
      - block length
      - child elements a block (vector, indexed without per-block)
@@ -212,7 +313,9 @@ entries, and which is which follows from the tree.
      - extent
      - bytes, the node's own extent as its parent sees it
 
-A kind ignores the fields it does not use. The struct kind uses count and list only.
+A kind ignores the fields it does not use. The struct kind uses count and list only. The
+subarray kind uses child, list, count, the order flag and extent, and its per-block flag must
+be 0.
 
 .. list-table:: Struct member entry, one an entry from the list pointer on
    :header-rows: 1
@@ -254,6 +357,28 @@ per-block flag the list holds two 64-bit slots an entry: slot i sits in entry L 
      - length
      - child elements
    * - 63:56
+     - spare
+     - zero
+
+In the final revision a subarray's list holds one dimension entry for each dimension,
+dimension 0 first in both orders, from entry L on.
+
+.. list-table:: Dimension entry, final revision
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23:0
+     - size
+     - elements of the child in this dimension of the whole array
+   * - 47:24
+     - subsize
+     - elements selected, at most size
+   * - 71:48
+     - start
+     - first element selected, start + subsize at most size
+   * - 127:72
      - spare
      - zero
 
@@ -1127,7 +1252,11 @@ The base RTL is frozen at RTL freeze, declared at commit 8b4f55c (the last RTL c
 eb5ab8c, which took seg_ready off the DMA segment register's clock gate). After freeze an RTL
 change needs a reason from a report, a review or a failing test, written in its commit
 message. The final revision adds the subarray kind (4), which
-the base rejects with FORMAT. A subarray expands at decode into up to three vector levels
-and a start offset, in C or Fortran order, so the final revision checks the depth (16
-frames) and the entry count (512) after expansion. It reads the base's floorplan (outline,
-pins, macros and grid) and must place its macros and pins exactly where the base has them.
+the base rejects with FORMAT (section Subarray kind). A subarray expands where the walker
+decodes it, into one frame for one or two dimensions and two frames for three, plus a start
+offset, and writes no entries, so the depth check counts frames as pushed and the entry
+limit stays at 512. The subarray's descriptor encoding is not yet approved in the host
+driver interface, so both revisions are delivered. The reference model takes the revision
+as an argument, and its default is the base. The final revision reads the base's floorplan
+(outline, pins, macros and grid) and must place its macros and pins exactly where the base
+has them.

@@ -11,6 +11,10 @@ PORTS = 4
 LENGTH_LIMIT = 1 << 24
 PACKED_LIMIT = 1 << 24
 STEP_LIMIT = 1 << 30
+DIMENSIONS = 3
+
+# REVISIONS
+REVISIONS = ("base", "final")
 
 # NODE KINDS
 KIND_CONTIGUOUS = 0
@@ -19,6 +23,8 @@ KIND_INDEXED = 2
 KIND_STRUCT = 3
 KIND_SUBARRAY = 4
 CHILD_BYTE = 0
+ORDER_C = 0
+ORDER_FORTRAN = 1
 
 # COMMIT STATUS
 STATUS_OK = 0
@@ -69,10 +75,11 @@ def field(value, width, is_signed=False):
 
 # ENTRY BUILDERS
 def node(kind, count=0, block_length=0, stride=0, child=0, list=0, extent=0,
-         dense=False, per_block=False):
+         dense=False, per_block=False, order=ORDER_C):
     return (field(kind, 3)
             | int(dense) << 3
             | int(per_block) << 4
+            | field(order, 1) << 5
             | field(child, 9) << 6
             | field(list, 9) << 15
             | field(count, 24) << 24
@@ -85,6 +92,14 @@ def member(child, block_length, displacement):
     return (field(child, 9)
             | field(block_length, 24) << 16
             | field(displacement, 32, is_signed=True) << 40)
+
+
+def dimension(size, subsize, start):
+    return field(size, 24) | field(subsize, 24) << 24 | field(start, 24) << 48
+
+
+def dimension_entries(sizes, subsizes, starts):
+    return [dimension(*fields) for fields in zip(sizes, subsizes, starts)]
 
 
 def displacement_entries(displacements):
@@ -112,6 +127,7 @@ def slot_entries(slots):
 Node = namedtuple("Node", "kind dense per_block spare child list count block_length stride extent")
 Member = namedtuple("Member", "child block_length displacement spare")
 Slot = namedtuple("Slot", "displacement length spare")
+Dimension = namedtuple("Dimension", "size subsize start spare")
 
 
 def decode_node(entry):
@@ -139,6 +155,13 @@ def decode_slot(entry, half):
     return Slot(displacement=signed(bits(slot, 0, 32), 32),
                 length=bits(slot, 32, 24),
                 spare=bits(slot, 56, 8))
+
+
+def decode_dimension(entry):
+    return Dimension(size=bits(entry, 0, 24),
+                     subsize=bits(entry, 24, 24),
+                     start=bits(entry, 48, 24),
+                     spare=bits(entry, 72, 56))
 
 
 def decode_displacement(entry, lane):
@@ -192,11 +215,31 @@ def entries_of(items):
 
 
 # ENTRY CHECKS
-def check_node(entry):
-    if entry.kind > KIND_STRUCT or entry.spare:
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    return revision
+
+
+# Bit 5 is the order flag of a subarray and a spare bit on every other kind.
+def check_node(entry, revision="base"):
+    last_kind = KIND_SUBARRAY if revision == "final" else KIND_STRUCT
+    if entry.kind > last_kind:
+        raise CommitError(STATUS_FORMAT)
+    if entry.spare and entry.kind != KIND_SUBARRAY:
         raise CommitError(STATUS_FORMAT)
     if entry.per_block and entry.kind != KIND_INDEXED:
         raise CommitError(STATUS_FORMAT)
+
+
+def check_dimension(entry):
+    if entry.spare or entry.subsize > entry.size or entry.start + entry.subsize > entry.size:
+        raise CommitError(STATUS_FORMAT)
+
+
+def check_step(step):
+    if not fits_signed(step, 48):
+        raise CommitError(STATUS_RANGE)
 
 
 def check_base(base):
@@ -210,8 +253,9 @@ def check_depth(depth):
 
 
 class Descriptor:
-    def __init__(self, entries):
+    def __init__(self, entries, revision="base"):
         self.entries = entries
+        self.revision = check_revision(revision)
 
     def entry(self, index):
         if index >= len(self.entries):
@@ -220,7 +264,7 @@ class Descriptor:
 
     def node(self, index):
         entry = decode_node(self.entry(index))
-        check_node(entry)
+        check_node(entry, self.revision)
         return entry
 
     def child(self, index):
@@ -244,6 +288,54 @@ class Descriptor:
         entry = self.entry(parent.list + number // 4)
         return decode_displacement(entry, number % 4), parent.block_length
 
+    def dimensions(self, parent):
+        if not 1 <= parent.count <= DIMENSIONS:
+            raise CommitError(STATUS_FORMAT)
+        entries = [decode_dimension(self.entry(parent.list + number))
+                   for number in range(parent.count)]
+        for entry in entries:
+            check_dimension(entry)
+        return entries
+
+
+# SUBARRAY DECODE
+# The rows frame is a vector over the element with the innermost dimension as its block, so
+# that rows of a dense element reach the lanes whole. A third dimension adds planes, pushed
+# by an outer frame at a byte step.
+Shape = namedtuple("Shape", "rows offset planes plane_step empty")
+
+
+def subarray_shape(entry, dimensions, extent):
+    outermost_first = dimensions if entry.spare == ORDER_C else dimensions[::-1]
+    inner = outermost_first[-1]
+    middle = outermost_first[-2] if len(dimensions) >= 2 else None
+    outer = outermost_first[-3] if len(dimensions) == 3 else None
+
+    offset = 0
+    span = extent
+    for dimension_entry in reversed(outermost_first):
+        offset += dimension_entry.start * span
+        span *= dimension_entry.size
+    check_step(offset)
+
+    check_step(inner.size * extent)
+    plane_step = 0
+    if outer is not None:
+        plane_step = middle.size * inner.size * extent
+        check_step(plane_step)
+
+    rows = Node(kind=KIND_VECTOR, dense=False, per_block=False, spare=0,
+                child=entry.child, list=0,
+                count=middle.subsize if middle is not None else 1,
+                block_length=inner.subsize,
+                stride=inner.size,
+                extent=entry.extent)
+    return Shape(rows=rows,
+                 offset=offset,
+                 planes=outer.subsize if outer is not None else None,
+                 plane_step=plane_step,
+                 empty=any(dimension_entry.subsize == 0 for dimension_entry in dimensions))
+
 
 # WALKER
 class Walker:
@@ -253,6 +345,7 @@ class Walker:
         self.empty = set()
         self.packed = 0
         self.steps = 0
+        self.decodes = 0
 
     def groups(self):
         root = self.descriptor.node(0)
@@ -304,7 +397,8 @@ class Walker:
         walk = {KIND_CONTIGUOUS: self.contiguous,
                 KIND_VECTOR: self.vector,
                 KIND_INDEXED: self.indexed,
-                KIND_STRUCT: self.struct}[entry.kind]
+                KIND_STRUCT: self.struct,
+                KIND_SUBARRAY: self.subarray}[entry.kind]
         yield from walk(entry, base, depth)
 
     def contiguous(self, entry, base, depth):
@@ -356,6 +450,33 @@ class Walker:
             bases = (start + element * extent for element in range(part.block_length))
             yield from self.instances(part.child, bases, depth)
 
+    # Every check of the decode comes before the empty test, so a subarray with a subsize of 0
+    # still ends the commit on a bad dimension, offset or step.
+    def subarray(self, entry, base, depth):
+        self.decodes += 1
+        extent, _ = self.descriptor.child(entry.child)
+        shape = subarray_shape(entry, self.descriptor.dimensions(entry), extent)
+        start = base + shape.offset
+        check_base(start)
+        if shape.empty:
+            return
+        if shape.planes is None:
+            yield from self.rows(shape.rows, start, depth)
+            return
+        for number in range(shape.planes):
+            yield from self.plane(shape.rows, start + number * shape.plane_step, depth + 1,
+                                  number)
+
+    def plane(self, rows, base, depth, number):
+        check_depth(depth)
+        check_base(base)
+        self.step()
+        yield from self.rows(rows, base, depth)
+        self.step()
+
+    def rows(self, entry, base, depth):
+        yield from self.vector(entry, base, depth)
+
 
 # LANES AND PACKED SIZE
 def lane_blocks(group):
@@ -367,8 +488,8 @@ def lane_blocks(group):
     return blocks
 
 
-def checked_groups(entries, lanes):
-    walker = Walker(Descriptor(entries_of(entries)), lanes)
+def checked_groups(entries, lanes, revision="base"):
+    walker = Walker(Descriptor(entries_of(entries), revision), lanes)
     packed = 0
     for group in walker.groups():
         blocks = lane_blocks(group)
@@ -378,9 +499,9 @@ def checked_groups(entries, lanes):
         yield blocks
 
 
-def flatten(entries):
+def flatten(entries, revision="base"):
     try:
-        blocks = [block for group in checked_groups(entries, 1) for block in group]
+        blocks = [block for group in checked_groups(entries, 1, revision) for block in group]
     except CommitError as error:
         return error.status, []
     return STATUS_OK, blocks
@@ -466,10 +587,10 @@ def carry(run, piece):
 
 
 # FOLDING
-def run_stream(entries, lanes):
+def run_stream(entries, lanes, revision="base"):
     carried = None
     position = 0
-    for blocks in checked_groups(entries, lanes):
+    for blocks in checked_groups(entries, lanes, revision):
         for piece in pieces(blocks):
             carried, written = carry(carried, piece)
             if written is not None:
@@ -479,9 +600,9 @@ def run_stream(entries, lanes):
         yield Run(*carried, position)
 
 
-def fold(entries, lanes):
+def fold(entries, lanes, revision="base"):
     try:
-        runs = list(run_stream(entries, lanes))
+        runs = list(run_stream(entries, lanes, revision))
     except CommitError as error:
         return error.status, []
     return STATUS_OK, runs
@@ -559,8 +680,9 @@ def chunks_for(run_count):
 
 
 class Engine:
-    def __init__(self, lanes=6):
+    def __init__(self, lanes=6, revision="base"):
         self.lanes = lanes
+        self.revision = check_revision(revision)
         self.reset()
 
     def reset(self):
@@ -585,7 +707,7 @@ class Engine:
         return STATUS_OK
 
     def commit(self, entries_or_beats):
-        status, runs = fold(entries_or_beats, self.lanes)
+        status, runs = fold(entries_or_beats, self.lanes, self.revision)
         if status == STATUS_OK:
             status = self.placement_status(runs)
         self.count_completion(status)

@@ -1,3 +1,4 @@
+import itertools
 import pathlib
 import random
 import time
@@ -6,11 +7,13 @@ import pytest
 
 from model import cases
 from model.dtfe_model import (
-    ERROR_SEGMENT, FRAMES, KIND_CONTIGUOUS, KIND_INDEXED, KIND_STRUCT, KIND_VECTOR,
-    STATUS_FORMAT, STATUS_FULL, STATUS_OK, STATUS_RANGE, Beats, Engine, Run, Segment, Strided,
-    beats, carry, decode_member, decode_node, decode_slot, directory_word, displacement_entries,
-    expand, flatten, fold, from_u48, member, merge_adjacent, node, packed_size, pieces,
-    run_segments, run_start_word, run_word, segment_word, slot_entries, to_u48)
+    CHILD_BYTE, ERROR_SEGMENT, FRAMES, KIND_CONTIGUOUS, KIND_INDEXED, KIND_STRUCT, KIND_SUBARRAY,
+    KIND_VECTOR, ORDER_C, ORDER_FORTRAN, STATUS_FORMAT, STATUS_FULL, STATUS_OK, STATUS_RANGE,
+    Beats, Descriptor, Engine, Run, Segment, Strided, Walker, beats, carry, decode_dimension,
+    decode_member, decode_node, decode_slot, dimension, dimension_entries, directory_word,
+    displacement_entries, expand, flatten, fold, from_u48, member, merge_adjacent, node,
+    packed_size, pieces, run_segments, run_start_word, run_word, segment_word, slot_entries,
+    to_u48)
 
 LANE_RANGE = range(2, 8)
 CASES = cases.load_cases(pathlib.Path(__file__).parent / "cases" / "types.json")
@@ -528,3 +531,282 @@ def test_core_reset_clears_handles_and_chunks():
     assert engine.valid_handles() == 0
     assert engine.free_chunks() == 256
     assert engine.request(0, 0) == [ERROR_SEGMENT]
+
+
+# FINAL REVISION: SUBARRAY SEMANTICS
+# The expected blocks enumerate the selected elements of MPI's subarray constructor directly:
+# element (i_0 .. i_n-1) of the full array sits at the sum of i_k times the sizes of the
+# dimensions that run faster than k, and the selected elements come in array order.
+FINAL_CASES = cases.final_revision_types()
+FINAL_BY_NAME = {case.name: case for case in FINAL_CASES}
+BASE_DESCRIPTORS_WITH_A_4 = ("struct_naming_child_4", "indexed_list_4_9_17_30",
+                             "slots_from_displacement_4")
+ELEMENTS = {"double": (8, [(0, 8)]), "byte": (1, [(0, 1)]), "padded_struct": (8, [(0, 4), (4, 1)])}
+SHAPES = [((10,), (3,), (4,)),
+          ((5, 6), (3, 2), (1, 3)),
+          ((6, 5), (6, 1), (0, 4)),
+          ((4, 4), (4, 4), (0, 0)),
+          ((2, 3, 4), (2, 2, 3), (0, 1, 1)),
+          ((3, 2, 5), (1, 2, 2), (2, 0, 3)),
+          ((4, 3, 2), (2, 3, 1), (1, 0, 1))]
+
+
+def faster_dimensions(dimension_number, count, order):
+    if order == ORDER_C:
+        return range(dimension_number + 1, count)
+    return range(dimension_number)
+
+
+def selected_offsets(sizes, subsizes, starts, order):
+    count = len(sizes)
+    slowest_first = list(range(count)) if order == ORDER_C else list(reversed(range(count)))
+    ranges = [range(starts[k], starts[k] + subsizes[k]) for k in slowest_first]
+    for index in itertools.product(*ranges):
+        position = dict(zip(slowest_first, index))
+        offset = 0
+        for k in range(count):
+            span = 1
+            for faster in faster_dimensions(k, count, order):
+                span *= sizes[faster]
+            offset += position[k] * span
+        yield offset
+
+
+def mpi_blocks(sizes, subsizes, starts, order, element, base=0):
+    extent, element_blocks = ELEMENTS[element]
+    return [(base + offset * extent + displacement, length)
+            for offset in selected_offsets(sizes, subsizes, starts, order)
+            for displacement, length in element_blocks]
+
+
+def subarray_type(sizes, subsizes, starts, order, element):
+    if element == "double":
+        return cases.subarray_entries(0, sizes, subsizes, starts, order)
+    if element == "byte":
+        return cases.subarray_entries(0, sizes, subsizes, starts, order, element=[],
+                                      element_extent=1)
+    return cases.subarray_entries(0, sizes, subsizes, starts, order,
+                                  element=cases.padded_struct(1))
+
+
+def test_dimension_entry_layout():
+    entry = dimension(0xABCDEF, 0x123456, 0x0F0F0F)
+    assert entry == 0xABCDEF | 0x123456 << 24 | 0x0F0F0F << 48
+    assert decode_dimension(entry | 1 << 72).spare == 1
+    assert decode_node(node(KIND_SUBARRAY, order=ORDER_FORTRAN)).spare == 1
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        fold([node(KIND_STRUCT)], 2, "draft")
+    with pytest.raises(ValueError):
+        Engine(2, revision="draft")
+
+
+@pytest.mark.parametrize("element", sorted(ELEMENTS))
+@pytest.mark.parametrize("order", [ORDER_C, ORDER_FORTRAN], ids=["c", "fortran"])
+@pytest.mark.parametrize("shape", SHAPES, ids=["x".join(map(str, shape[0])) for shape in SHAPES])
+def test_subarray_selects_the_mpi_elements(shape, order, element):
+    entries = subarray_type(*shape, order, element)
+    expected = merge_adjacent(mpi_blocks(*shape, order, element))
+    status, blocks = flatten(entries, "final")
+    assert status == STATUS_OK
+    assert merge_adjacent(blocks) == expected
+    for lanes in LANE_RANGE:
+        fold_status, runs = fold(entries, lanes, "final")
+        assert fold_status == STATUS_OK
+        assert merge_adjacent(expand(runs)) == expected
+
+
+def test_hand_worked_subarrays():
+    ints = [node(KIND_CONTIGUOUS, count=4, extent=4, dense=True)]
+    worked = [
+        # 3 x 4 ints, rows 1 and 2, columns 1 and 2
+        (cases.subarray_entries(0, (3, 4), (2, 2), (1, 1), ORDER_C, ints, 4),
+         [(20, 8), (36, 8)]),
+        (cases.subarray_entries(0, (3, 4), (2, 2), (1, 1), ORDER_FORTRAN, ints, 4),
+         [(16, 8), (28, 8)]),
+        (cases.subarray_entries(0, (10,), (3,), (4,)), [(32, 24)]),
+        (cases.subarray_entries(0, (2, 3, 4), (2, 2, 2), (0, 1, 2), ORDER_C, [], 1),
+         [(6, 2), (10, 2), (18, 2), (22, 2)]),
+        (cases.subarray_entries(0, (2, 3, 4), (1, 2, 2), (1, 1, 1), ORDER_FORTRAN, [], 1),
+         [(9, 1), (11, 1), (15, 1), (17, 1)]),
+    ]
+    for entries, blocks in worked:
+        assert flatten(entries, "final") == (STATUS_OK, blocks)
+
+
+# FINAL REVISION: NESTING
+@pytest.mark.parametrize("order", [ORDER_C, ORDER_FORTRAN], ids=["c", "fortran"])
+def test_vector_of_subarrays_steps_by_whole_arrays(order):
+    entries = FINAL_BY_NAME["vector_of_{}_subarrays".format("c" if order == ORDER_C
+                                                             else "fortran")].entries
+    expected = [block for instance in range(3)
+                for block in mpi_blocks((3, 4), (2, 3), (1, 0), order, "double",
+                                        base=instance * 2 * 96)]
+    assert merge_adjacent(flatten(entries, "final")[1]) == merge_adjacent(expected)
+
+
+def test_struct_of_subarrays():
+    entries = FINAL_BY_NAME["struct_of_subarrays"].entries
+    assert flatten(entries, "final") == (STATUS_OK, [(64, 16), (96, 16), (160, 16), (192, 16),
+                                                     (0, 4), (409, 2), (421, 2)])
+
+
+def test_subarray_of_padded_structs_walks_each_element():
+    entries = FINAL_BY_NAME["subarray_c_of_structs"].entries
+    assert flatten(entries, "final") == (STATUS_OK, [(40, 4), (44, 1), (48, 4), (52, 1),
+                                                     (72, 4), (76, 1), (80, 4), (84, 1)])
+
+
+def test_dense_subarray_child_goes_to_the_lanes_whole():
+    entries = FINAL_BY_NAME["vector_of_dense_subarrays"].entries
+    walker = Walker(Descriptor(entries, "final"), 2)
+    assert list(walker.groups()) == [[(0, 32), (32, 32)]]
+    assert walker.decodes == 0
+
+
+@pytest.mark.parametrize("lanes", LANE_RANGE)
+def test_resized_subarray_keeps_its_extent(lanes):
+    entries = FINAL_BY_NAME["subarray_resized"].entries
+    assert flatten(entries, "final") == (STATUS_OK, [(0, 16), (32, 16), (16, 16), (48, 16)])
+    assert fold(entries, lanes, "final") == (STATUS_OK, [(0, 16, 32, 2, 0), (16, 16, 32, 2, 32)])
+
+
+# FINAL REVISION: LARGE ARRAYS AND WIDE ROWS
+def test_large_root_arrays_commit():
+    engine = Engine(2, revision="final")
+    square = FINAL_BY_NAME["subarray_2048_square_corner"].entries
+    cube = FINAL_BY_NAME["subarray_1024_cube_last_plane"].entries
+    assert engine.commit(square) == (STATUS_OK, 0)
+    assert engine.read_back(0) == [((1000 * 2048 + 1000) * 8, 128, 2048 * 8, 16, 0)]
+    assert engine.commit(cube) == (STATUS_OK, 1)
+    assert engine.read_back(1) == [(1023 * 1024 * 1024 * 8, 64, 1024 * 8, 4, 0)]
+    assert 1023 * 1024 * 1024 * 8 > 1 << 32
+
+
+@pytest.mark.parametrize("lanes", LANE_RANGE)
+def test_wide_matrix_rows_fold_to_one_run_within_the_bound(lanes):
+    entries = FINAL_BY_NAME["subarray_2100_by_900_rows"].entries
+    assert fold(entries, lanes, "final") == (STATUS_OK, [(0, 800, 7200, 2100, 0)])
+
+    # no pushes below the root, so the bound is G + 24*PS + 40
+    walker = Walker(Descriptor(entries, "final"), lanes)
+    groups = sum(1 for _ in walker.groups())
+    assert walker.decodes == 1
+    bound = groups + 24 * walker.decodes + 40
+    vector = [node(KIND_VECTOR, count=2100, block_length=100, stride=900, child=1),
+              cases.double_node()]
+    base_walker = Walker(Descriptor(vector), lanes)
+    base_groups = sum(1 for _ in base_walker.groups())
+    assert groups == base_groups == -(-2100 // lanes)
+    assert bound == base_groups + 40 + 24
+    assert bound <= 1114
+
+
+def test_three_dimensions_take_two_frames():
+    assert flatten(FINAL_BY_NAME["subarray_3_at_frame_15"].entries, "final")[0] == STATUS_OK
+    assert flatten(FINAL_BY_NAME["subarray_3_at_frame_16"].entries, "final")[0] == STATUS_FORMAT
+    assert flatten(FINAL_BY_NAME["subarray_2_at_frame_16"].entries, "final")[0] == STATUS_OK
+    assert flatten(FINAL_BY_NAME["subarray_2_at_frame_17"].entries, "final")[0] == STATUS_FORMAT
+
+
+class PlaneCounter(Walker):
+    def __init__(self, descriptor, lanes):
+        super().__init__(descriptor, lanes)
+        self.planes = []
+
+    def plane(self, rows, base, depth, number):
+        self.planes.append((number, depth))
+        yield from super().plane(rows, base, depth, number)
+
+
+def test_walker_reports_decodes_and_planes():
+    walker = PlaneCounter(Descriptor(FINAL_BY_NAME["subarray_c_3"].entries, "final"), 2)
+    list(walker.groups())
+    assert walker.decodes == 1
+    assert walker.planes == [(0, 2), (1, 2)]
+    nested = ([node(KIND_VECTOR, count=3, block_length=1, stride=1, child=1, extent=3 * 192)]
+              + cases.subarray_entries(1, (2, 3, 4), (2, 2, 3), (0, 1, 1)))
+    walker = PlaneCounter(Descriptor(nested, "final"), 2)
+    list(walker.groups())
+    assert walker.decodes == 3
+    assert walker.planes == [(0, 3), (1, 3)] * 3
+
+
+def test_empty_subarray_is_marked_and_skipped():
+    entries = FINAL_BY_NAME["struct_of_empty_subarrays"].entries
+    walker = Walker(Descriptor(entries, "final"), 2)
+    assert list(walker.groups()) == [[(200, 4)]]
+    assert walker.empty == {3}
+    assert walker.decodes == 1
+    assert fold(FINAL_BY_NAME["subarray_of_no_rows"].entries, 2, "final") == (STATUS_OK, [])
+
+
+def test_subarrays_fill_the_512_entries_without_expansion_entries():
+    entries = FINAL_BY_NAME["struct_of_127_subarrays_in_512_entries"].entries
+    assert len(entries) == 512
+    expected = []
+    for number in range(127):
+        order = number % 2
+        start = number % 3
+        expected += mpi_blocks((3, 4), (1, 2), (start, start), order, "double", base=8 * number)
+    status, blocks = flatten(entries, "final")
+    assert status == STATUS_OK
+    assert merge_adjacent(blocks) == merge_adjacent(expected)
+    assert Engine(2, revision="final").commit(beats(entries))[0] == STATUS_OK
+
+
+# FINAL REVISION: STATUS OF EVERY BENCH CASE
+@pytest.mark.parametrize("case", FINAL_CASES, ids=[case.name for case in FINAL_CASES])
+def test_final_case_status(case):
+    assert len(case.name) <= 40
+    assert flatten(case.entries, "final")[0] == case.status
+    for lanes in LANE_RANGE:
+        assert fold(case.entries, lanes, "final")[0] == case.status
+
+
+@pytest.mark.parametrize("case", FINAL_CASES, ids=[case.name for case in FINAL_CASES])
+def test_base_revision_rejects_the_final_cases(case):
+    if case.name in BASE_DESCRIPTORS_WITH_A_4:
+        assert fold(case.entries, 2) == fold(case.entries, 2, "final")
+        return
+    assert flatten(case.entries) == (STATUS_FORMAT, [])
+    assert Engine(2).commit(beats(case.entries)) == (STATUS_FORMAT, 0)
+
+
+def test_final_case_names_are_new():
+    names = [case.name for case in FINAL_CASES]
+    assert len(set(names)) == len(names)
+    assert not set(names) & {case["name"] for case in CASES}
+
+
+# FINAL REVISION: BASE DESCRIPTORS (F1)
+def test_entries_with_a_4_in_bits_2_to_0_are_never_nodes():
+    struct_case = FINAL_BY_NAME["struct_naming_child_4"].entries
+    indexed_case = FINAL_BY_NAME["indexed_list_4_9_17_30"].entries
+    slot_case = FINAL_BY_NAME["slots_from_displacement_4"].entries
+    for entries in (struct_case, indexed_case, slot_case):
+        assert entries[1] & 0x7 == KIND_SUBARRAY
+    assert flatten(struct_case, "final") == (STATUS_OK, [(0, 8), (8, 4), (16, 8)])
+    assert flatten(indexed_case, "final") == (STATUS_OK, [(32, 8), (72, 8), (136, 8), (240, 8)])
+    assert flatten(slot_case, "final") == (STATUS_OK, [(32, 16), (96, 8)])
+    dimensions = FINAL_BY_NAME["subarray_dimensions_read_as_kind_4"].entries
+    assert dimensions[2] & 0x7 == KIND_SUBARRAY and dimensions[3] & 0x7 == KIND_SUBARRAY
+    assert flatten(dimensions, "final") == (STATUS_OK, [(128, 32), (160, 32), (192, 32), (224, 32)])
+
+
+@pytest.mark.parametrize("case", CASES, ids=[case["name"] for case in CASES])
+def test_base_cases_give_the_same_runs_in_the_final_revision(case):
+    for lanes in LANE_RANGE:
+        assert fold(case["entries"], lanes, "final") == fold(case["entries"], lanes)
+
+
+def test_random_base_types_give_the_same_runs_in_the_final_revision():
+    rng = random.Random(20261224)
+    for _ in range(300):
+        entries = random_type(rng)
+        for lanes in (2, 6):
+            assert fold(entries, lanes, "final") == fold(entries, lanes)
+        engine = Engine(2, revision="final")
+        assert engine.commit(entries)[0] == fold(entries, 2)[0]
