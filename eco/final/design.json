@@ -86,7 +86,9 @@
    "+test=cases2",
    "+test=timing",
    "+test=stress +seed=3",
-   "+test=fragment +seed=4"
+   "+test=fragment +seed=4",
+   "+test=subarray",
+   "+test=subarray_traffic +seed=6"
   ]
  },
  "spec": "doc/plan.rst",
