@@ -77,6 +77,7 @@ bench: $(BENCH_SOURCES)
 # FLOW
 include tools/tools.mk
 include flow/flow.mk
+include eco/final/settings.mk
 include flow/checks.mk
 include flow/views.mk
 include tools/netsim.mk

@@ -23,16 +23,46 @@ read_spef $results/filled.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set late [dict create]
-set listing [open $reports/eco_clock_pins.txt]
-gets $listing
-while {[gets $listing line] >= 0} {
-  lassign [split $line "\t"] pin net
-  dict lappend late $net [get_pins $pin]
-}
-close $listing
+set listings [list $reports/eco_clock_pins.txt eco_clk]
 
-if {[dict size $late]} {
+# LATE SCAN ENABLE PINS
+# Where a revision sets ECO_DATA_SLEW, the scan enable's leaves whose far pins pass it at SS are split in
+# the same way, from a session at that corner. Their drivers are often inverters, so the new buffer is of
+# the size that the revision names.
+if {[info exists ::env(ECO_DATA_SLEW)]} {
+  lappend listings $reports/eco_scan_pins.txt eco_scan
+}
+set prefix [dict create]
+foreach {name kind} $listings {
+  set listing [open $name]
+  gets $listing
+  while {[gets $listing line] >= 0} {
+    lassign [split $line "\t"] pin net
+    dict lappend late $net [get_pins $pin]
+    dict set prefix $net $kind
+  }
+  close $listing
+}
+
+# SLOW TREE STAGES
+# Where a revision sets ECO_TREE_SLEW, a tree buffer whose output passes it at SS drives a long wire, which
+# delays every register below it. It becomes the largest tree buffer.
+set slow {}
+if {[info exists ::env(ECO_TREE_SLEW)]} {
+  set listing [open $reports/eco_tree_cells.txt]
+  gets $listing
+  while {[gets $listing line] >= 0} {
+    lappend slow [lindex [split $line "\t"] 0]
+  }
+  close $listing
+}
+
+set repair [info exists ::env(ECO_SETUP_MARGIN)]
+if {[dict size $late] || [llength $slow] || $repair} {
   remove_fillers
+}
+
+if {[dict size $late] || [llength $slow]} {
   global_route -start_incremental
 
   # Only the new buffers may move in legalization.
@@ -54,14 +84,30 @@ if {[dict size $late]} {
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
     set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    set kind [dict get $prefix $net]
     set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
     set cell [[[$driver getInst] getMaster] getName]
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name eco_clkbuf -net_name eco_clknet
+    if {$kind eq "eco_scan"} {
+      set cell $::env(ECO_SCAN_BUFFER)
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name ${kind}buf -net_name ${kind}net
     set wire [[sta::sta_to_db_net [get_nets $net]] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     incr count
+  }
+
+  foreach name $slow {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    replace_cell $name $::env(ECO_TREE_BUFFER)
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
 
   detailed_placement
@@ -72,9 +118,19 @@ if {[dict size $late]} {
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
   set drc [open $reports/eco_drc_count.txt w]
-  puts $drc "clock nets split $count"
+  puts $drc "nets split $count"
+  if {[llength $slow]} {
+    puts $drc "tree buffers resized [llength $slow]"
+  }
   puts $drc "router violations [detailed_route_num_drvs]"
   close $drc
+}
+
+# LATE PATHS
+# Where a revision sets ECO_SETUP_MARGIN, its worst paths are repaired on the routed wires, since its
+# sign-off reads them below the router's own extraction.
+if {$repair} {
+  source $::env(ECO_TIMING_TCL)
 }
 
 set final final

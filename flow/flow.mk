@@ -85,6 +85,8 @@ $(RESULTS_DIR)/filled.def: $(RESULTS_DIR)/cts.odb $(RESULTS_DIR)/route.inputs
 # The last violations are mended by a scripted ECO on the filled layout, which writes the final one.
 $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/filled.def $(RESULTS_DIR)/eco.inputs
 	$(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || (tail -30 $(LOG_DIR)/eco_measure.log; false)
+	$(if $(ECO_DATA_SLEW),ECO_MEASURE=data $(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure_data.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/eco_measure_data.log; false))
 	$(PNR) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || (tail -30 $(LOG_DIR)/eco.log; false)
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.def ;
