@@ -176,8 +176,8 @@ cases. Runs of the flow are named by their record.
        writes no entries.
      - tests/test_model.py::test_three_dimensions_take_two_frames; in the base,
        tests/test_model.py::test_case_flattening with subarray_in_the_base_revision
-       (FORMAT)
-     - model tests passed; the final revision's bench not written yet
+       (FORMAT); the final bench's ``+test=subarray`` (depth pairs at frames 15 to 17)
+     - passed in the model tests and in bench run B6
    * - R17
      - A 2-bit kind leaves no code with which the base can reject the subarray.
      - minor
@@ -286,8 +286,10 @@ cases. Runs of the flow are named by their record.
      - tests/test_model.py::test_entries_with_a_4_in_bits_2_to_0_are_never_nodes;
        tests/test_model.py::test_base_cases_give_the_same_runs_in_the_final_revision (every
        type case, two to seven lanes);
-       tests/test_model.py::test_random_base_types_give_the_same_runs_in_the_final_revision
-     - passed in the model tests; the final revision's bench not written yet
+       tests/test_model.py::test_random_base_types_give_the_same_runs_in_the_final_revision;
+       the final bench's ``+test=subarray`` (four such base descriptors commit OK with the
+       base's runs), and its ``errors``, ``cases2`` and ``timing`` runs over every base type
+     - passed in the model tests and in bench run B6
    * - F2
      - C order, dense doubles, sizes (2100, 900), subsizes (2100, 100). With one vector level
        of block length 1 for each dimension every row is its own frame, and the next row's
@@ -299,16 +301,18 @@ cases. Runs of the flow are named by their record.
      - tests/test_model.py::test_wide_matrix_rows_fold_to_one_run_within_the_bound (one run,
        bound of 1,114 cycles at two lanes);
        tests/test_model.py::test_three_dimensions_take_two_frames (3-D at frame 15 commits,
-       at frame 16 FORMAT)
-     - passed in the model tests; the final revision's bench not written yet
+       at frame 16 FORMAT); the final bench's ``+test=subarray`` (one run in 1,080 cycles
+       against the bound's 1,114, and three depth pairs)
+     - passed in the model tests and in bench run B6
    * - F3
      - A contiguous root of 2 over a subarray of doubles, sizes (4, 4), subsizes (2, 2),
        extent field 16. MPI gives (0, 16), (32, 16), (16, 16), (48, 16), and an extent
        rewritten to 128 by the engine put the second corner at 128 and 160.
      - serious
      - The host's extent field stands and the engine never rewrites it.
-     - tests/test_model.py::test_resized_subarray_keeps_its_extent (two to seven lanes)
-     - passed in the model tests; the final revision's bench not written yet
+     - tests/test_model.py::test_resized_subarray_keeps_its_extent (two to seven lanes);
+       the final bench's ``+test=subarray`` (its segments against the four blocks above)
+     - passed in the model tests and in bench run B6
    * - F4
      - A root subarray of a 2048 x 2048 double array (extent 2^25 bytes), subsizes (16, 16)
        at starts (1000, 1000), got RANGE from a check of its own extent, which nothing reads.
@@ -316,8 +320,10 @@ cases. Runs of the flow are named by their record.
      - serious
      - The start offset is a 48-bit addition to the instance base, and an extent is checked
        only where a parent multiplies by it.
-     - tests/test_model.py::test_large_root_arrays_commit (both arrays, with their runs)
-     - passed in the model tests; the final revision's bench not written yet
+     - tests/test_model.py::test_large_root_arrays_commit (both arrays, with their runs);
+       the final bench's ``+test=subarray`` (both arrays commit OK, and the 2048 x 2048
+       corner gives its 16 blocks)
+     - passed in the model tests and in bench run B6
    * - F5
      - Both full flows at half the threads each, with views and netlist simulations, take
        about 120 minutes on every landing, against the requirements' aim of 30.
@@ -331,8 +337,9 @@ cases. Runs of the flow are named by their record.
      - minor
      - No entries are written (the fix of F1).
      - tests/test_model.py::test_subarrays_fill_the_512_entries_without_expansion_entries
-       (127 subarrays in a descriptor of 512 entries commit)
-     - passed in the model tests; the final revision's bench not written yet
+       (127 subarrays in a descriptor of 512 entries commit); the same type in the final
+       bench's ``+test=subarray``
+     - passed in the model tests and in bench run B6
 
 Surviving mutants
 -----------------
@@ -399,3 +406,12 @@ on that trace and run, not on a proof.
 With these tests the mutant check gives 28 of 30 and 19 of 20 on the first draw (survivors 13,
 30 and 91, the first three above) and 27 of 30 and 19 of 20 on the second (survivors 4, 8, 23
 and 105).
+
+On the final revision's patched RTL (bench run B6) the first draw gives 28 of 30 and 19 of 20
+(survivors 13, 31 and 91) and the second 27 of 30 and 18 of 20 (survivors 4, 9, 24, 107 and
+110). All five mutants drawn in the subarray decoder were caught. The numbers differ from the
+base's because the patch adds expressions, and 13, 31, 91, 4, 9, 24 and 107 are the survivors
+traced above, matched by place and change. Survivor 110 is new: the struct test of the
+walker's node build held at 0 where it feeds only the chained entry address. That address
+reaches the node buffer only while a chained read is asked for, which a struct never asks, so
+no port shows the change. This rests on reading the RTL, not on a proof.

@@ -891,8 +891,8 @@ the site and row grid is 265.248 x 164.160 um (608 rows, 43,543 um2), in a die o
 269.568 x 168.480 um (45,417 um2). Both revisions use this outline, with the same pins, macro
 places and grid. The base's routed layout (run R4) stands at 61.7% (16,261 um2 of cells and
 taps over 26,338 um2). The final revision's logic is about 8% more, nearly all in the
-ingest's decode, which gives about 66.7% for the same outline. The region ledger below shows
-where that logic lands.
+walker's subarray decoder, which gives about 66.7% for the same outline. The region ledger
+below shows where that logic lands.
 
 Macros
 ~~~~~~
@@ -1013,9 +1013,9 @@ revision at 61% overall, the team shows that with placement evidence before RTL 
 The placed figures replace the estimates in the run record of the trial placement.
 
 At RTL freeze the ledger reads as follows in the fixed outline (run R4, placed, cell area
-without fill, taps left out of the cells and out of the free area). The final revision's
-column adds 8% of the base's routed cell area (1,300 um2) to the band, where the ingest's
-decode sits.
+without fill, taps left out of the cells and out of the free area). The estimate for the final
+revision adds 8% of the base's routed cell area (1,300 um2) to the band. The last column is
+the final revision's own placement (run F1).
 
 .. list-table:: Region ledger at RTL freeze (run R4, placed)
    :header-rows: 1
@@ -1024,28 +1024,48 @@ decode sits.
      - free (um2)
      - cells, base (um2)
      - density, base
+     - density, final revision, estimate
+     - cells, final revision (um2)
      - density, final revision
    * - row strip
      - 4,629
      - 2,667
      - 57.6%
      - 57.6%
+     - 3,036
+     - 65.6%
    * - band and port block
      - 19,157
      - 12,021
      - 62.8%
      - 69.5%
+     - 12,805
+     - 66.8%
+   * - both
+     - 23,786
+     - 14,688
+     - 61.8%
+     - 67.2%
+     - 15,841
+     - 66.6%
 
 The band at the final revision's 69.5% stays below the 72.6% at which the base's band was
 placed in the smaller trial outline (run P3). That placement routed with no overflow and no
 router violation at the same layer adjustments (run R2), so we take the band as routable at
 the final revision's density. The final revision's own route remains the real test.
 
+The final revision's placement (run F1) spread its growth over both regions rather than
+packing the band. The band took 784 um2 more and the row strip 369 um2 more, of which 120 um2
+is walker logic and 98 um2 lanes, drawn down from the band into the channels. Overall the
+two regions hold 66.6% against the estimate of 67.2% (and the specification's 66.7% for the
+whole core). The route had no router violation, and the routed layout stands at 65.7% of
+the core less macros without taps and 66.7% with them, against the specification's 66%.
+
 The band is arranged in data-flow order from west to east: the ingest by the west-edge
 pins, the node buffer macros in a row against the north edge, the walker, the lanes side by
 side, the coalescer and run writer over the middle of the row, and the directory macro
-against the north edge next to the port block. The ingest keeps room for the final
-revision's decode beside it, since pins and macros never move.
+against the north edge next to the port block. The final revision's subarray decoder
+sits with the walker, and the band's spare room takes it, since pins and macros never move.
 
 Tracks
 ~~~~~~
