@@ -7,6 +7,13 @@ KEYS = {
     "min": "placed_hold_slack",
 }
 
+# Placed setup slack may miss by up to 5% of the period (847 ps) before detailed routing starts, since the
+# tree, the repairs on routed wires and the ECO stage still close it; hold must be met.
+FLOORS = {
+    "max": -0.05 * 847.0,
+    "min": 0.0,
+}
+
 
 def read_slack(path):
     slack = {}
@@ -39,8 +46,8 @@ def main():
     failed = 0
     for kind, key in KEYS.items():
         value = slack[kind]
-        if value >= 0:
-            print(f"PASS {key}: {value:.1f} ps")
+        if value >= FLOORS[kind]:
+            print(f"PASS {key}: {value:.1f} ps (at least {FLOORS[kind]:.1f})")
         elif key in pending:
             print(f"OPEN {key}: {value:.1f} ps, listed in {sys.argv[2]}")
         else:
