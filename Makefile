@@ -20,6 +20,9 @@ endif
 SIGNOFF_CONFIG := signoff/$(RUN_NAME).toml
 SIGNOFF_OUT := $(OUT)/signoff/$(RUN_NAME)
 export RESULTS_DIR := $(OUT)/$(RUN_NAME)
+# Set here and not taken from the environment, since a lane of the other revision exports its own.
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export LOG_DIR := $(RESULTS_DIR)/logs
 BASE_RESULTS_DIR := $(OUT)/dtfe
 include eco/final/final.mk
 
