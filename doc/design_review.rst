@@ -331,7 +331,9 @@ cases. Runs of the flow are named by their record.
      - The aim stays 30 minutes. Both flows run side by side with the bench and mutants, and
        views and netlist simulations move to ``make signoff``.
      - CI's stage times for both revisions, in the README
-     - not measured yet, since the final revision's flow is not in CI
+     - measured in a CI run on a clean clone (commit 60ac7cb): 64 minutes with both
+       flows side by side, over the aim of 30 and within the limit of 180; the flows, the
+       early checks and the routed-layout checks under load set the time
    * - F6
      - Expansion entries appended after a descriptor of 286 entries could pass 512.
      - minor

@@ -116,7 +116,56 @@ global and detailed routing.
      - 43,543
      - 105,480 without fill
      - r5_clock_eco.rst
+   * - F1
+     - 4ed6dd4 (final revision)
+     - 2
+     - ECO after fill, GDS
+     - +2.0 (extracted)
+     - 0.0
+     - +3.6 (FF)
+     - none
+     - 0
+     - 43,543
+     - 114,962 without fill
+     - f1_final_revision.rst
+   * - F2
+     - F1 with a setup margin of 10 ps
+     - 2
+     - fill
+     - -12.7 (extracted)
+     - -201.9
+     - +3.8 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - f1_final_revision.rst
+   * - F3
+     - F1 with its own ECO stage
+     - 2
+     - ECO after fill
+     - +1.1 (extracted)
+     - 0.0
+     - +6.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - f1_final_revision.rst
+   * - F4
+     - 99e2125 (final revision)
+     - 2
+     - ECO after fill, GDS
+     - -0.5 (extracted)
+     - -0.5
+     - +5.8 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - f1_final_revision.rst
 
+Runs F1 to F4 are the final revision, in the base's outline, pins and macro places.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -155,6 +204,24 @@ Sign-off runs (the whole command):
      - none
      - +5.0, +9.8
      - r5_clock_eco.rst
+   * - S6
+     - R5, under the limits with the outline
+     - SIGNOFF PASS, 28 passed
+     - none
+     - +5.0, +9.8
+     - s6_base_new_lock.rst
+   * - SF1
+     - F1 (final revision)
+     - FAIL, 24 passed
+     - electrical, slack, clocks (drc and lvs passed in a run of their own)
+     - -2.2, +0.1
+     - f1_final_revision.rst
+   * - SF2
+     - F4 (final revision)
+     - no verdict, stopped after 19 checks
+     - slack
+     - -0.55, not reached
+     - f1_final_revision.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
