@@ -125,8 +125,13 @@ foreach mode $::env(MODES) {
 # REPAIR AT BOTH CORNERS
 estimate_parasitics -placement
 source $::env(POST_CTS_TCL)
+if {[info exists ::env(PORT_CLOCK_LATE)]} {
+  source flow/port_clocks.tcl
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+free_hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_cell_rules
 detailed_placement
 global_connect
 check_placement

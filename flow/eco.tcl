@@ -95,6 +95,20 @@ if {[dict size $late] || [llength $slow]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+
+    # Where a revision sets ECO_CLOCK_FEED_UP, a clock pin's new buffer takes the leaf buffer's input, so that
+    # its registers keep the depth of the leaf and do not come a stage late.
+    set leaf [$driver getInst]
+    if {$kind eq "eco_clk" && [info exists ::env(ECO_CLOCK_FEED_UP)] && [string match BUF* $cell]} {
+      set feed [[$leaf findITerm A] getNet]
+      set input [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      set input [$input findITerm A]
+      $input disconnect
+      $input connect $feed
+      if {[$feed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$feed getWire]
+      }
+    }
     incr count
   }
 

@@ -42,6 +42,15 @@ proc set_cell_rules {} {
   set_dont_use {DFFHQx4_* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
+# HOLD DELAY CELLS
+# A revision may free the library's delay cells, which the rule above bars with the other weak cells, for hold
+# repair alone. They pad the scan hops in less area than buffers, but are too weak for other uses.
+proc free_hold_cells {} {
+  if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+  }
+}
+
 # TEST PORTS
 # Case analysis holds scan_en and test_mode in every mode, so the timer gives their nets no slew. They
 # switch between modes all the same, so design repair lifts the case analysis, and the constraints are

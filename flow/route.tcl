@@ -33,7 +33,9 @@ foreach mode $::env(MODES) {
   read_sdc -mode $mode constraints/$mode.sdc
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+free_hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_cell_rules
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect
