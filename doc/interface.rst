@@ -484,107 +484,9 @@ both must be asserted. In test mode both synchronized resets are held released.
 Hand-off views
 --------------
 
-Chip integration takes the block as the views below, which ``make views`` writes into
-``build/dtfe/views/`` from the routed database of the last flow stage, after fill and the ECO.
-The routed files are copied as they stand. The router writes the abstract, and writes each
-timing model in a session of its own that loads only that corner's cell libraries, with the
-extracted parasitics and the functional constraints.
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-     - mode and corner
-   * - ``dtfe.gds``
-     - layout with the cells' layouts merged in; the three SRAM macros are references
-       without layout, since the kit has none, and the top merges its own
-     -
-   * - ``dtfe.lef``
-     - abstract of class BLOCK, 269.568 x 168.480 um, with 859 signal pins (754 on M4 at
-       the west and east edges, 105 on M5 at the north edge) and VDD and VSS as M9 stripes
-       1.6 um wide, 10.8 um apart for each net; M1 to M9 are obstructions over the whole die
-     -
-   * - ``dtfe.v``
-     - routed netlist without fill, decap and tap cells
-     -
-   * - ``dtfe.def``
-     - routed layout with fill
-     -
-   * - ``dtfe.spef``
-     - extracted parasitics of every net, with coupling lumped to ground
-     - one extraction for every corner
-   * - ``dtfe_ss.lib``, ``dtfe_tt.lib``, ``dtfe_ff.lib``
-     - the block as one cell: setup and hold at the inputs, clock-to-output at the
-       outputs, clock insertion delay, minimum period and pulse width, pin loads
-     - ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - ``dtfe_func.sdc``, ``dtfe_shift.sdc``
-     - the block's constraints as sign-off reads them
-     - ``func`` and ``shift``
-
-The timing models are written from the functional constraints less ``set_driving_cell``,
-because the model writer counts the clock port's driver into every arc. The arcs count from
-the block's ``clk`` and ``pclk`` pins, their input slew is the table index, and the top's own
-drivers and port delays apply. Setup and hold carry the block's 5% derate but no clock
-uncertainty.
-
-At SS the models of run R5 (rebuilt at commit d445e8b) agree with the block's own timing of
-the same database, both without a driving cell and with 10 fF on the outputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - arc, rising and falling
-     - model (ps)
-     - block (ps)
-   * - setup ``desc_valid``
-     - 85.2, 74.2
-     - 85.2, 74.2
-   * - setup ``dma2_seg_ready``
-     - 40.8, 40.5
-     - 40.8, 40.5
-   * - setup ``dma0_req_valid``
-     - -27.6, -19.4
-     - -23.4, -19.4
-   * - hold ``desc_valid``
-     - 203.5, 225.2
-     - 203.5, 225.2
-   * - clock-to-output ``dma0_seg_valid``
-     - 465.1, 455.6
-     - 488.5, 478.5 (465.2, 455.7 without derate)
-   * - clock-to-output ``desc_ready``
-     - 634.5, 635.6
-     - 670.4, 670.6 (638.5, 638.6 without derate)
-
-Three of the ten arcs we compared read optimistic by 4 to 5 ps: the rising setup of
-``dma0_req_valid``, on a path through a full adder, and the clock-to-output of ``desc_ready``
-and ``dma3_seg_data[5]``, also at the tables' own load points. The cause has not been traced,
-so a top should keep 5 ps of margin at the block's ports.
-
-These are not in the views:
-
-* Clock-to-output derate. The clock-to-output arcs are written without the block's 5% late
-  and early derate, so they read 5% fast at the late side and slow at the early side. A top
-  that derates every cell delay by 5%, as our sign-off does, should restore them. This has
-  not been tried at a top.
-* Shift-mode timing. The models hold ``scan_en`` and ``test_mode`` at 0, so those ports,
-  ``scan_in`` and ``scan_out`` have no arcs. Shift timing needs a flat run of the netlist
-  and SPEF with ``dtfe_shift.sdc``.
-* Arcs of ``apb_wdata[31:8]``, which no register reads. The resets ``rst_n`` and ``presetn``
-  have a setup arc from their one-period bound and no hold arc.
-* The bounds and false paths between ``clk`` and ``pclk``, which are internal to the block.
-* Power, in the models, and antenna figures, in the abstract.
-* Corner views of the SRAM macros. The kit gives a typical view only, which serves every
-  corner, so TT and FF figures of paths through a macro are estimates.
-
-Note that both ``.sdc`` files source the sign-off command's port-budget helper, which sets
-each budget from the mean clock arrival at the port registers of the loaded layout, so they
-can be read only where it is installed.
-
-``make views`` ends with a check of the views against the routed netlist and DEF: the
-abstract's size, pins (direction, use, layer and shapes, supplies included) and obstructions;
-the pins of each timing model by name and direction; an arc at every port that the
-functional constraints give a port delay, apart from the constant and idle ports above; and
-each faster corner faster than the slower one at every clock-to-output arc, with a minimum
-period at least 1% shorter and a higher supply voltage. The views take about two minutes to
-write with two threads, and the check about 5 seconds.
+Chip integration takes the block as the views that ``make views`` writes from the routed
+database of the last flow stage: GDS, abstract, routed netlist and DEF, parasitics, timing
+models at SS, TT and FF, and the constraints of each mode and corner with plain port delays.
+Their contents, the derates in the models, what the models leave out and the checks that
+end ``make views`` are in the integration notes (Datatype flattening engine: integration
+notes, sections Timing models, Constraints and Files).

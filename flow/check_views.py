@@ -5,6 +5,8 @@ import re
 import sys
 import tomllib
 
+from liberty import first_value, liberty_cell
+
 
 # NETLIST PORTS
 def netlist_ports(path, top):
@@ -98,73 +100,6 @@ def lef_macro(path, top):
 # Square brackets in a port name are literal, as in get_ports.
 def port_glob(pattern):
     return "".join({"[": "[[]", "]": "[]]"}.get(character, character) for character in pattern)
-
-
-# LIBERTY
-TOKENS = re.compile(r'\s+|\\\n|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
-
-
-class Group:
-    def __init__(self, kind, names):
-        self.kind = kind
-        self.names = names
-        self.attributes = {}
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def read_liberty(path):
-    tokens = [token for token in TOKENS.findall(open(path).read())
-              if token.strip() and token != "\\\n" and not token.startswith("/*")]
-    position = 0
-    root = Group("root", [])
-    stack = [root]
-    while position < len(tokens):
-        token = tokens[position]
-        if token == "}":
-            stack.pop()
-            position += 1
-            continue
-        following = tokens[position + 1]
-        if following == ":":
-            stack[-1].attributes[token] = tokens[position + 2].strip('"')
-            position += 4 if tokens[position + 3] == ";" else 3
-        elif following == "(":
-            close = tokens.index(")", position)
-            arguments = [value.strip('"') for value in tokens[position + 2:close] if value != ","]
-            if tokens[close + 1] == "{":
-                group = Group(token, arguments)
-                stack[-1].groups.append(group)
-                stack.append(group)
-                position = close + 2
-            else:
-                stack[-1].attributes[token] = arguments
-                position = close + 2 if tokens[close + 1] == ";" else close + 1
-        else:
-            raise SystemExit(f"FAIL  {path}: cannot read Liberty near token {position} ({token!r})")
-    return root
-
-
-def first_value(table):
-    return float(table.attributes["values"][0].split(",")[0])
-
-
-def liberty_cell(path, top):
-    library = read_liberty(path).find("library")[0]
-    cells = [cell for cell in library.find("cell") if cell.names == [top]]
-    if not cells:
-        raise SystemExit(f"FAIL  {path} holds no cell {top}")
-    pins = {}
-    for group in cells[0].groups:
-        members = [(pin, group.attributes.get("direction")) for pin in group.find("pin")] if group.kind == "bus" \
-            else [(group, None)] if group.kind == "pin" else []
-        for pin, bus_direction in members:
-            arcs = [(timing.attributes.get("timing_type", "combinational"), timing.attributes.get("related_pin", ""),
-                     timing) for timing in pin.find("timing")]
-            pins[pin.names[0]] = (pin.attributes.get("direction", bus_direction), arcs)
-    return library, pins
 
 
 # CLOCK TO OUTPUT AND PERIOD, FOR THE ORDER OF CORNERS

@@ -15,7 +15,8 @@ if {$view eq "lef"} {
 
 # TIMING MODEL, ONE CORNER
 # Each session loads the cells of its own corner only, since with two corners loaded the fast model gets
-# the slow clock-to-output delays.
+# the slow clock-to-output delays. The model is written into the results folder, and flow/finish_model.py
+# puts the derates into it before it joins the views.
 set corner [string toupper $view]
 read_lefs
 foreach file [corner_liberty $corner] {
@@ -26,4 +27,4 @@ read_spef $results/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$view $views/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $results/model_$view.lib

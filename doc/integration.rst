@@ -1,0 +1,344 @@
+Datatype flattening engine: integration notes
+=============================================
+
+The engine is one hard block of 269.568 x 168.480 um in ASAP7, with 21 SRAM macros inside,
+clocked by ``clk`` at 847 ps and by ``pclk`` at 10 ns. It is delivered in two revisions that
+share the outline, every pin and every macro location, so a top can be floorplanned and
+routed once for either. These notes say what the top needs to place, supply, clock and time
+the block. The ports and their behaviour are specified in the interface notes
+(Datatype flattening engine: interface), and the design in the specification
+(Datatype flattening engine: specification).
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - contents
+     - status
+   * - base (``build/dtfe/views``)
+     - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
+       ends with FORMAT
+     - signed off (runs S5 and S6)
+   * - final (``build/dtfe_final/views``)
+     - the base and the subarray constructor of the final RTL drop
+     - not signed off: the last whole run (SF2) misses setup at SS by 0.55 ps on one
+       ``dmaP_seg_ready`` path, and run SF1 missed the port-register clock offset
+
+We recommend the base for tape-out planning today. Both revisions are delivered because the
+subarray descriptor encoding is not yet approved in the host driver interface. Once it is
+approved and the final revision is signed off, the final revision replaces the base with no
+change to the top's floorplan, routing or power hookup. The final revision's figures below
+come from a layout that will still change and are to be updated.
+
+Pins
+----
+
+Every signal pin sits on the die edge with its own shape, as the abstract gives it. Power
+pins are on M9 over the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layer
+   * - west
+     - descriptor stream (``desc_``)
+     - 270
+     - M4
+   * - east
+     - DMA ports 0 to 3 (``dma0_`` to ``dma3_``)
+     - 484
+     - M4
+   * - north
+     - APB, scan, ``test_mode``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - 105
+     - M5
+   * - whole die
+     - ``VDD``, ``VSS``
+     - 24 and 25 stripes
+     - M9
+
+The block routes on M1 to M7 and carries its grid on M8 and M9, so the abstract blocks M1
+to M9 over the whole die. The top must not route over the block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - period
+     - insertion delay, early to late (SS)
+     - notes
+   * - ``clk``
+     - 847 ps
+     - 253 to 375 ps (base)
+     - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
+   * - ``pclk``
+     - 10 ns
+     - 50 to 61 ps (base)
+     - APB clock, asynchronous to ``clk``, scan clock of chain 8
+
+The insertion delays are those of the timing model at a clock slew of 0, derates included.
+The port budgets count from the mean arrival at the registers, 319.4 ps on ``clk`` and
+72.8 ps on ``pclk`` at SS (base; final revision 322.0 and 109.4 ps, to be updated), so a top
+that balances its clock to the block's ``clk`` pin should aim the launching and capturing
+registers at that arrival.
+
+Both resets are active low and asynchronous at the pin. Each is released through a
+synchronizer inside the block.
+
+* ``rst_n`` must be low for at least 8 ``clk`` cycles and at least 5 ``pclk`` cycles, with
+  both clocks running (60 ``clk`` cycles at the nominal clocks).
+* ``presetn`` must be low for at least 8 ``pclk`` cycles, with both clocks running.
+* The two may be asserted alone or together, in any order and overlap, and released in any
+  order. After power-up both must be asserted.
+* The first transfer after a release is taken at the fifth edge of the domain's clock after
+  the pin rises.
+
+Scan and test
+-------------
+
+``test_mode`` and ``scan_en`` select the mode. In functional use both are held at 0, and the
+timing models assume that. In scan shift both are 1 and both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops, base
+     - flops, final
+   * - 0 to 7
+     - ``scan_in[7:0]`` to ``scan_out[7:0]``
+     - ``clk``
+     - 2,497 or 2,498 each
+     - 2,651 each
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - 58
+     - 58
+
+The scan flop has only an inverted output, so a chain of odd length inverts the shifted
+data. The 14 flops of the synchronizers stay out of the chains. Every ``scan_out`` is low
+in functional mode.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, 10.8 um apart for each net, running north to
+south over the whole die. The top connects to them from above, along their length.
+
+In sign-off run S6 (base) the block drew 127.1 mW at SS (0.63 V, 100 C) on the workload
+run, about 202 mA, with the macros at the specification's power figures. The static drop
+with ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS``
+(0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
+since their drops add, so the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on
+``VSS`` from its bumps to the block's pins. The final revision drew 129.2 mW in run SF1 and
+passed the same drop check. Its drop figures were not recorded and are to be updated.
+
+Timing models
+-------------
+
+Each corner has a model of its own, written in a session that loads only that corner's
+cells, from the routed database with its extracted parasitics and the functional
+constraints less the port drivers. The arcs count from the block's ``clk`` and ``pclk``
+pins. The model's input slew is the table index, and the top's own drivers, loads and
+port timing apply.
+
+The written models are finished by the flow before they are handed over, because the
+model writer was seen to leave out three things:
+
+* The clock-to-output and clock tree arcs carried no derate. They are scaled by the block's
+  own derates, 1.05 on late and 0.95 on early times, which gives the block's derated
+  arrival exactly, since every delay on those paths is derated alike.
+* The writer follows no cell arc that starts at an output pin, such as a full adder's carry
+  output into its sum output. Port paths through such a cell read up to 4.9 ps fast in the
+  base and 12.1 ps in the final revision (``dma0_req_valid``, setup, SS).
+* At input ports with a large net capacitance the setup tables rise too little with the
+  input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in the base.
+
+Each constraint table is raised, column by column, to the block's own timing at its data
+slew where that is higher. The resets' arcs come from the block's one-period bound, which
+ignores clock latency, so they are raised at every clock slew. The model file lists every
+raised arc in a comment at its top.
+
+The setup and hold arcs carry the block's derates already. A top that derates every cell
+delay must therefore leave the block's instance at a derate of 1.0, or it counts them
+twice. The arcs hold no clock uncertainty.
+
+The check that ends ``make views`` compares every arc of every port in the SS, TT and FF
+models with the block's own timing of the same database at that corner, and fails on any
+arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
+corrections, and points b and c test them elsewhere in the tables.
+
+.. list-table:: Model against the block, worst arc in ps
+   :header-rows: 1
+
+   * - corner
+     - points
+     - base, optimistic
+     - base, pessimistic
+     - final, optimistic
+     - final, pessimistic
+   * - SS
+     - b (40 ps, 40 ps, 20 fF)
+     - +0.05
+     - 0.97
+     - +0.04
+     - 0.96
+   * - SS
+     - c (80 ps, 10 ps, 40 fF)
+     - +0.04
+     - 1.10
+     - +0.04
+     - 1.05
+   * - FF
+     - b
+     - +0.04
+     - 0.56
+     - +0.04
+     - 0.52
+   * - FF
+     - c
+     - +0.04
+     - 0.60
+     - +0.04
+     - 0.59
+
+Points give the clock slew, the data slew and the top's load. The model's output tables
+take the total net capacitance, which includes the block pin's own capacitance, so a load of
+10 fF at the top is read at 10 fF plus that pin capacitance (1.98 fF at ``desc_ready``).
+Reading the table at 10 fF alone shows the arc 4 to 5 ps fast, which is what an earlier
+comparison took for optimism.
+
+These are not in the models:
+
+* Shift-mode timing. ``scan_en`` and ``test_mode`` are held at 0, so they and the scan ports
+  have no arcs. Shift timing needs a flat run of the netlist and SPEF with the shift
+  constraints.
+* Arcs of ``apb_wdata[31:8]``, which no register reads. The resets have a setup arc and no
+  hold arc.
+* The bounds and false paths between ``clk`` and ``pclk``, which are internal to the block.
+* Power in the models, and antenna figures in the abstract.
+* Corner views of the SRAM macros. The kit has a typical view only, so TT and FF figures of
+  paths through a macro are estimates. No port arc of either revision starts or ends at a
+  macro.
+
+Constraints
+-----------
+
+The block's constraints come as one file for each mode and corner (``dtfe_func_ss.sdc`` and
+so on), written by ``flow/standalone_sdc.tcl`` from the constraints in ``constraints/`` and
+the routed database. They read without the sign-off command's port-budget helper. Each port
+delay is a plain number relative to the clock at its pin. The budget counts from the
+register whose arrival lies nearest the mean arrival of all registers, with that register's
+own early and late arrival, so an input's ``-max`` delay is the budget plus the late arrival
+and an output's ``-max`` delay is the budget less the early arrival. At SS in the base, the
+descriptor stream's 340 ps become 682.686 ps on inputs and 43.876 ps on outputs.
+
+Read in a session with nothing of the sign-off command, the files time every port within
+0.001 ps of the sign-off constraints in both modes and at every corner, when common path
+pessimism removal is off in both. With it on, the sign-off constraints' reference register
+shares the block's clock tree with the launching registers and earns up to 35.6 ps of
+credit at the outputs (SS, base), which the plain numbers do not. The standalone files are
+that much more pessimistic at the outputs. At SS the base keeps 4.9 ps of setup slack at
+its worst port, an input, under either file. In the final revision the worst port reads
+-5.0 ps (``dma0_seg_ready``, an input) under either file in the router's extraction.
+
+SRAM macros
+-----------
+
+The block's GDS holds the SRAM macros as references without layout, since the kit has none.
+The top merges its own layouts of these into the chip GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - instances
+   * - ``fakeram_256x128``
+     - 8
+     - run banks
+   * - ``fakeram7_256x32``
+     - 9
+     - run-start banks and the handle directory
+   * - ``fakeram_256x64``
+     - 4
+     - node buffer
+
+Files
+-----
+
+``make views`` writes the views of the base into ``build/dtfe/views``, and
+``make REVISION=final views`` those of the final revision into ``build/dtfe_final/views``.
+Each folder holds the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``dtfe.gds``
+     - layout with the cells' layouts merged in and the SRAM macros as references
+   * - ``dtfe.lef``
+     - abstract of class BLOCK with the signal pins, ``VDD`` and ``VSS``, and M1 to M9 blocked
+   * - ``dtfe.v``
+     - routed netlist without fill, decap and tap cells
+   * - ``dtfe.def``
+     - routed layout with fill
+   * - ``dtfe.spef``
+     - extracted parasitics of every net, with coupling lumped to ground, for every corner
+   * - ``dtfe_ss.lib``, ``dtfe_tt.lib``, ``dtfe_ff.lib``
+     - timing models of the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``dtfe_func_ss.sdc`` to ``dtfe_shift_ff.sdc``
+     - the block's constraints for each mode and corner, with plain port delays
+   * - ``dtfe_layout.png``
+     - the placed cells colored by unit, with the macros outlined
+
+Integration example
+-------------------
+
+``make integration`` (and ``make REVISION=final integration``) builds a small top
+(``flow/integration_top.v``) with a register on a top clock driving ``desc_valid`` through a
+buffer and a register capturing ``desc_ready``, every other port passed to a top port, and
+times one path into the block and one out of it at SS and FF. It reads the block once as
+abstract and model and once as routed netlist and parasitics. It shows that the views link
+and time. It is not a sign-off check, since the top has no wires of its own.
+
+.. list-table:: Base, SS, slack in ps
+   :header-rows: 1
+
+   * - path
+     - model
+     - netlist and parasitics
+   * - into the block, setup
+     - 619.0
+     - 612.4
+   * - into the block, hold
+     - -123.8
+     - -115.5
+   * - out of the block, setup
+     - 153.0
+     - 163.1
+   * - out of the block, hold
+     - 501.5
+     - 493.9
+
+The hold miss into the block is the top's. Its registers are clocked at the root, about
+300 ps ahead of the block's registers, and a top must balance its tree to the block's
+insertion delay as said above. The two readings differ by 6 to 10 ps. In the flat run the
+nets that cross the block's ports, ``clk`` among them, carry no parasitics, because the
+block's parasitics are read below its instance and those nets belong to the top there. The
+comparison is therefore indicative only. The per-arc check of the models is the one that
+holds them to the block's timing.
