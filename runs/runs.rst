@@ -164,8 +164,32 @@ global and detailed routing.
      - 43,543
      - not counted
      - f1_final_revision.rst
+   * - F5
+     - working tree before 29a6a07 (final revision)
+     - 2
+     - ECO after fill
+     - -16.6 (extracted)
+     - -283.2
+     - +9.8 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - f5_hold_cells.rst
+   * - F6
+     - 29a6a07 (final revision)
+     - 2
+     - ECO after fill, GDS
+     - +2.9 (extracted)
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - f5_hold_cells.rst
 
-Runs F1 to F4 are the final revision, in the base's outline, pins and macro places.
+Runs F1 to F6 are the final revision, in the base's outline, pins and macro places.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -222,6 +246,12 @@ Sign-off runs (the whole command):
      - slack
      - -0.55, not reached
      - f1_final_revision.rst
+   * - SF3
+     - F6 (final revision)
+     - see f5_hold_cells.rst
+     - see f5_hold_cells.rst
+     - see f5_hold_cells.rst
+     - f5_hold_cells.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
