@@ -91,3 +91,25 @@ leave the machine to the whole run SF3::
     PASS  slack        42 of 42 items passed, 778 s
 
 The port offset margin is 2.4 ps in the own check, which read 0.4 ps below sign-off on F1.
+
+Sign-off run SF3
+----------------
+
+The whole command ran on F6 (``signoff run signoff/dtfe_final.toml --record``, commit 02df094,
+with ``signoff/pending`` empty). Every check that had ended when this record was written passed::
+
+    PASS  frozen       3 of 3 items passed, 924 s
+    PASS  electrical   13 of 13 items passed, 1213 s
+    PASS  slack        42 of 42 items passed, 1253 s
+    PASS  lvs          7 of 7 items passed, 1442 s
+    PASS  gatesim      20 of 20 items passed, 2101 s
+    PASS  drc          3 of 3 items passed, 2535 s
+    PASS  power        4 of 4 items passed, 2599 s
+    PASS  ir           2 of 2 items passed, 2902 s
+    PASS  rtl          7 of 7 items passed, 3232 s
+
+The ``clocks`` check, which holds the port-register offset, was still running after 60 minutes,
+so the run has no verdict in this record and ``runs/signoff.csv`` has no rows for it. While it
+ran, a ``make`` of the final revision's own checks redid the route and ECO stages, because a
+comment in ``eco/final/settings.mk`` had changed after F6. The stages wrote the same routed DEF
+(md5 ``bac3533c``), but the files were rewritten while sign-off read them.
