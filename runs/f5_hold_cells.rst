@@ -108,8 +108,14 @@ with ``signoff/pending`` empty). Every check that had ended when this record was
     PASS  ir           2 of 2 items passed, 2902 s
     PASS  rtl          7 of 7 items passed, 3232 s
 
-The ``clocks`` check, which holds the port-register offset, was still running after 60 minutes,
-so the run has no verdict in this record and ``runs/signoff.csv`` has no rows for it. While it
+The run ended after 4,031 s with every check passed::
+
+    PASS  clocks       16 of 16 items passed, 4030 s
+    PASS  sdc          21 of 21 items passed, 4031 s
+    SIGNOFF PASS dtfe_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup +4.55 ps at SS, hold +9.2 ps, port-register offset
+38.2 ps, 87,788 synthesized cells, 129.3 mW. While it
 ran, a ``make`` of the final revision's own checks redid the route and ECO stages, because a
 comment in ``eco/final/settings.mk`` had changed after F6. The stages wrote the same routed DEF
 (md5 ``bac3533c``), but the files were rewritten while sign-off read them.

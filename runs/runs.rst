@@ -248,9 +248,9 @@ Sign-off runs (the whole command):
      - f1_final_revision.rst
    * - SF3
      - F6 (final revision)
-     - see f5_hold_cells.rst
-     - see f5_hold_cells.rst
-     - see f5_hold_cells.rst
+     - SIGNOFF PASS, 29 passed
+     - none
+     - +4.6, +9.2
      - f5_hold_cells.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
