@@ -24,14 +24,16 @@ Revisions
      - signed off (runs S5 and S6)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - not signed off: the last whole run (SF2) misses setup at SS by 0.55 ps on one
-       ``dmaP_seg_ready`` path, and run SF1 missed the port-register clock offset
+     - signed off (run SF3 on layout run F6)
 
-We recommend the base for tape-out planning today. Both revisions are delivered because the
-subarray descriptor encoding is not yet approved in the host driver interface. Once it is
-approved and the final revision is signed off, the final revision replaces the base with no
-change to the top's floorplan, routing or power hookup. The final revision's figures below
-come from a layout that will still change and are to be updated.
+Both revisions are signed off, and both are delivered because the subarray descriptor
+encoding is not yet approved in the host driver interface. Take the final revision if the
+encoding is approved, and the base if it is not: the base ends a descriptor that reaches a
+subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
+routing or power hookup. The final revision keeps less margin: +4.6 ps of setup at SS against
++5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps allowed.
+The final revision's figures below come from layout run F6 and its sign-off run SF3, the
+base's from run R5 and its sign-off runs S5 and S6.
 
 Pins
 ----
@@ -78,16 +80,16 @@ Clocks and resets
      - notes
    * - ``clk``
      - 847 ps
-     - 253 to 375 ps (base)
+     - 253 to 375 ps (base), 252 to 371 ps (final)
      - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
    * - ``pclk``
      - 10 ns
-     - 50 to 61 ps (base)
+     - 50 to 61 ps (base), 76 to 90 ps (final)
      - APB clock, asynchronous to ``clk``, scan clock of chain 8
 
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
 The port budgets count from the mean arrival at the registers, 319.4 ps on ``clk`` and
-72.8 ps on ``pclk`` at SS (base; final revision 322.0 and 109.4 ps, to be updated), so a top
+72.8 ps on ``pclk`` at SS in the base, and 318.2 ps and 109.4 ps in the final revision, so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
 
@@ -142,8 +144,11 @@ run, about 202 mA, with the macros at the specification's power figures. The sta
 with ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS``
 (0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
 since their drops add, so the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on
-``VSS`` from its bumps to the block's pins. The final revision drew 129.2 mW in run SF1 and
-passed the same drop check. Its drop figures were not recorded and are to be updated.
+``VSS`` from its bumps to the block's pins. In sign-off run SF3 the final revision drew
+129.3 mW on the same workload, about 205 mA, with a static drop of 6.57 mV on ``VDD`` (1.04%)
+and 5.77 mV on ``VSS`` (0.92%), so the same shares hold for the top. In both revisions the
+worst drop sits at a run-start bank along the south edge, and the macros draw about 111 mW of
+the total at the specification's figures, so the drop and power figures are estimates.
 
 Timing models
 -------------
@@ -180,7 +185,7 @@ models with the block's own timing of the same database at that corner, and fail
 arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
 corrections, and points b and c test them elsewhere in the tables.
 
-.. list-table:: Model against the block, worst arc in ps
+.. list-table:: Model against the block, worst arc in ps (base run R5, final run F6)
    :header-rows: 1
 
    * - corner
@@ -194,19 +199,19 @@ corrections, and points b and c test them elsewhere in the tables.
      - +0.05
      - 0.97
      - +0.04
-     - 0.96
+     - 0.99
    * - SS
      - c (80 ps, 10 ps, 40 fF)
      - +0.04
      - 1.10
      - +0.04
-     - 1.05
+     - 1.04
    * - FF
      - b
      - +0.04
      - 0.56
      - +0.04
-     - 0.52
+     - 0.54
    * - FF
      - c
      - +0.04
@@ -249,10 +254,10 @@ Read in a session with nothing of the sign-off command, the files time every por
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
 pessimism removal is off in both. With it on, the sign-off constraints' reference register
 shares the block's clock tree with the launching registers and earns up to 35.6 ps of
-credit at the outputs (SS, base), which the plain numbers do not. The standalone files are
-that much more pessimistic at the outputs. At SS the base keeps 4.9 ps of setup slack at
-its worst port, an input, under either file. In the final revision the worst port reads
--5.0 ps (``dma0_seg_ready``, an input) under either file in the router's extraction.
+credit at the outputs (SS, base; 16.4 ps in the final revision), which the plain numbers do
+not. The standalone files are that much more pessimistic at the outputs. At SS the base keeps
+4.9 ps of setup slack at its worst port, an input, under either file, and the final revision
+2.3 ps (``dma2_seg_ready``, an input), both in the router's extraction.
 
 SRAM macros
 -----------
@@ -335,9 +340,28 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - 501.5
      - 493.9
 
-The hold miss into the block is the top's. Its registers are clocked at the root, about
+.. list-table:: Final revision, SS, slack in ps
+   :header-rows: 1
+
+   * - path
+     - model
+     - netlist and parasitics
+   * - into the block, setup
+     - 606.1
+     - 599.0
+   * - into the block, hold
+     - -97.1
+     - -88.2
+   * - out of the block, setup
+     - 189.8
+     - 199.9
+   * - out of the block, hold
+     - 403.1
+     - 395.2
+
+Both tables come from ``make integration`` on the views of runs R5 and F6. The hold miss into the block is the top's. Its registers are clocked at the root, about
 300 ps ahead of the block's registers, and a top must balance its tree to the block's
-insertion delay as said above. The two readings differ by 6 to 10 ps. In the flat run the
+insertion delay as said above. The two readings differ by 6 to 10 ps in both revisions. In the flat run the
 nets that cross the block's ports, ``clk`` among them, carry no parasitics, because the
 block's parasitics are read below its instance and those nets belong to the top there. The
 comparison is therefore indicative only. The per-arc check of the models is the one that

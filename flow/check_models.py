@@ -6,6 +6,7 @@ import tomllib
 
 from check_views import netlist_ports, port_glob
 from liberty import arc_value, model_cell, port_arcs
+from verdicts import Verdicts
 
 LIMIT = 1.0    # ps that an arc may read optimistic
 
@@ -40,20 +41,7 @@ def main():
                         help="a model and the block's own arcs at its corner, from flow/model_timing.tcl")
     options = parser.parse_args()
 
-    failures = []
-    passes = 0
-
-    def report(ok, text, details=()):
-        nonlocal passes
-        print(("PASS  " if ok else "FAIL  ") + text)
-        for detail in list(details)[:10]:
-            print("      " + detail)
-        if len(details) > 10:
-            print(f"      and {len(details) - 10} more")
-        if ok:
-            passes += 1
-        else:
-            failures.append(text)
+    report = Verdicts()
 
     ports = netlist_ports(options.netlist, options.top)
     report(bool(ports), f"netlist {options.netlist} declares {len(ports)} ports of {options.top}")
@@ -116,8 +104,7 @@ def main():
             print(f"note  {len(estimates)} arcs start or end at an SRAM macro, whose typical-only view makes them "
                   f"estimates")
 
-    print(f"models: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return report.summary("models")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from verdicts import Verdicts
+
 LIMIT = 0.5    # ps between the two constraint files at any port
 
 
@@ -28,20 +30,7 @@ def main():
                              "under the sign-off constraints, and the scene's name")
     options = parser.parse_args()
 
-    failures = []
-    passes = 0
-
-    def report(ok, text, details=()):
-        nonlocal passes
-        print(("PASS  " if ok else "FAIL  ") + text)
-        for detail in list(details)[:10]:
-            print("      " + detail)
-        if len(details) > 10:
-            print(f"      and {len(details) - 10} more")
-        if ok:
-            passes += 1
-        else:
-            failures.append(text)
+    report = Verdicts()
 
     for sdc, log, standalone_path, original_path, name in options.scene:
         text = open(sdc).read()
@@ -76,8 +65,7 @@ def main():
               f"up to {credit[0][0]:.1f} ps of credit at {len(given)} port paths, which plain numbers do not; the "
               f"standalone constraints leave {setup:.1f} ps of setup and {hold:.1f} ps of hold slack at the worst ports")
 
-    print(f"constraints: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return report.summary("constraints")
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@ import sys
 import tomllib
 
 from liberty import first_value, liberty_cell
+from verdicts import Verdicts
 
 
 # NETLIST PORTS
@@ -161,20 +162,7 @@ def main():
     parser.add_argument("liberty", nargs="+", help="timing models, slowest corner first")
     options = parser.parse_args()
 
-    failures = []
-    passes = 0
-
-    def report(ok, text, details=()):
-        nonlocal passes
-        print(("PASS  " if ok else "FAIL  ") + text)
-        for detail in sorted(details)[:10]:
-            print("      " + detail)
-        if len(details) > 10:
-            print(f"      and {len(details) - 10} more")
-        if ok:
-            passes += 1
-        else:
-            failures.append(text)
+    report = Verdicts(sort_details=True)
 
     def compare(ours, theirs, what):
         missing = sorted(set(theirs) - set(ours))
@@ -251,8 +239,7 @@ def main():
                f"{options.clock} period {fast[3]} ps against {slow[3]} ps, {len(fast[4])} clock-to-output arcs",
                slower)
 
-    print(f"views: {passes} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    return report.summary("views")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-source flow/libraries.tcl
+source flow/routed_session.tcl
 set results $::env(RESULTS_DIR)
 set corner [string toupper $::env(VIEW)]
 set_thread_count $::env(NUM_CORES)
@@ -6,9 +6,7 @@ set_thread_count $::env(NUM_CORES)
 # CONSTRAINTS OF THE TIMING MODEL, PORT DELAYS AT ZERO
 # An arc of the model is the block's own figure with the port at the clock edge, so every port delay is set to
 # zero. Uncertainty is left to the top.
-set file [open $::env(VIEW_SDC)]
-set lines [split [read -nonewline $file] \n]
-close $file
+set lines [file_lines $::env(VIEW_SDC)]
 set session $results/model_timing_$::env(VIEW).sdc
 set file [open $session w]
 foreach line $lines {
@@ -22,23 +20,10 @@ foreach line $lines {
 close $file
 
 # ROUTED DESIGN AT ONE CORNER
-read_lefs
-foreach file [corner_liberty $corner] {
-  read_liberty $file
-}
-read_db $results/final.odb
-read_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $session
-set_propagated_clock [all_clocks]
+read_routed $corner $session
 set_clock_uncertainty 0 [all_clocks]
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [clock_port_names]
 set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
 
 # ARCS BETWEEN TWO OUTPUTS OF A CELL

@@ -1,10 +1,11 @@
 import argparse
-import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+from unit_counts import cell_sizes
 
 # Copies of a unit share a hue
 COLORS = {"u_ingest": 0xe6550d, "u_node_buffer": 0xfdae6b, "u_walker": 0x31a354, "u_lane_control": 0x756bb1,
@@ -15,22 +16,6 @@ OTHERS = [0x7f2704, 0x006d2c, 0xfa9fb5, 0x525252]
 GLUE_COLOR = 0xc8c8c8
 MACRO_COLOR = 0x000000
 SKIPPED = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-
-
-def cell_sizes(platform):
-    sizes = {}
-    lef_dir = os.path.join(platform, "lef")
-    for name in sorted(os.listdir(lef_dir)):
-        if not name.endswith(".lef"):
-            continue
-        macro = None
-        for line in open(os.path.join(lef_dir, name)):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif len(words) >= 4 and words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 # The unit is the top-level instance that holds the cell; cells at the top (clock tree, port buffers and the

@@ -1,5 +1,4 @@
-source flow/libraries.tcl
-set results $::env(RESULTS_DIR)
+source flow/routed_session.tcl
 set corner [string toupper $::env(VIEW)]
 set_thread_count $::env(NUM_CORES)
 
@@ -14,15 +13,7 @@ if {$standalone} {
 }
 
 # ROUTED DESIGN AT ONE CORNER
-read_lefs
-foreach file [corner_liberty $corner] {
-  read_liberty $file
-}
-read_db $results/final.odb
-read_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+read_routed $corner $::env(VIEW_SDC)
 if {$standalone && [llength [info commands *mean*arrival*]]} {
   error "the port-budget helper is loaded"
 }
@@ -30,12 +21,7 @@ if {$standalone && [llength [info commands *mean*arrival*]]} {
 # WORST SLACK AT EVERY PORT
 # Each port is timed with common path pessimism removal on and off. A reference register earns credit on the
 # clock path that it shares with the launching register, and a plain number earns none.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+set clock_ports [clock_port_names]
 set slacks [dict create]
 foreach crpr {1 0} {
   set sta_crpr_enabled $crpr

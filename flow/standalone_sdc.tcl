@@ -1,4 +1,4 @@
-source flow/libraries.tcl
+source flow/routed_session.tcl
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
@@ -10,9 +10,7 @@ set written $views/$::env(DESIGN_NAME)_${mode}_$::env(VIEW).sdc
 # CONSTRAINTS WITH PORT DELAYS ON THE BARE CLOCK
 # The port-budget helper is left out, and each of its arrivals stands as the bare clock. Clocks, derates,
 # drivers and loads then stand as in sign-off, and the registers' arrivals do not depend on port delays.
-set file [open $source]
-set lines [split [read -nonewline $file] \n]
-close $file
+set lines [file_lines $source]
 set session $results/standalone_${mode}_$::env(VIEW).sdc
 set file [open $session w]
 foreach line $lines {
@@ -25,15 +23,7 @@ foreach line $lines {
 close $file
 
 # ROUTED DESIGN AT ONE CORNER
-read_lefs
-foreach file [corner_liberty $corner] {
-  read_liberty $file
-}
-read_db $results/final.odb
-read_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $session
-set_propagated_clock [all_clocks]
+read_routed $corner $session
 
 # MEAN ARRIVAL AT THE REGISTERS
 # A register's arrival is the midpoint of its early and late arrival at its active edge. The register nearest

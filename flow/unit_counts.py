@@ -21,6 +21,7 @@ UNITS = {
 
 
 def cell_sizes(platform):
+    """Width and height of each cell of the platform's LEFs, in um."""
     sizes = {}
     lef_dir = os.path.join(platform, "lef")
     for name in sorted(os.listdir(lef_dir)):
@@ -33,7 +34,7 @@ def cell_sizes(platform):
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
                 elif len(words) >= 4 and words[0] == "SIZE" and macro:
-                    sizes[macro] = float(words[1]) * float(words[3])
+                    sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
 
 
@@ -57,7 +58,7 @@ def read_modules(path):
 
 
 def main():
-    sizes = cell_sizes(os.environ["PLATFORM_DIR"])
+    sizes = {cell: width * height for cell, (width, height) in cell_sizes(os.environ["PLATFORM_DIR"]).items()}
     modules = read_modules(sys.argv[1])
 
     @functools.lru_cache(maxsize=None)

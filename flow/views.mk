@@ -8,9 +8,10 @@ VIEW_COPIES = $(foreach type,gds v def spef,$(VIEWS_DIR)/$(DESIGN_NAME).$(type))
 VIEW_SCENES = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_SDC = $(foreach scene,$(VIEW_SCENES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(scene).sdc)
 VIEW_PICTURE = $(VIEWS_DIR)/$(DESIGN_NAME)_layout.png
-VIEWS_INPUTS = flow/views.tcl flow/standalone_sdc.tcl flow/model_timing.tcl flow/port_slack.tcl flow/libraries.tcl \
+VIEWS_INPUTS = flow/views.tcl flow/standalone_sdc.tcl flow/model_timing.tcl flow/port_slack.tcl flow/routed_session.tcl \
+  flow/libraries.tcl \
   $(MODE_SDC) tools/tools.mk flow/config.mk
-VIEW_CHECKS = flow/check_views.py flow/check_models.py flow/check_sdc.py flow/liberty.py
+VIEW_CHECKS = flow/check_views.py flow/check_models.py flow/check_sdc.py flow/liberty.py flow/verdicts.py
 
 # The standalone constraints are read where nothing of the sign-off command is in reach.
 STANDALONE_PATH := $(shell echo "$$PATH" | tr : '\n' | grep -v '^/opt/signoff' | paste -sd: -)

@@ -1,4 +1,4 @@
-source flow/libraries.tcl
+source flow/routed_session.tcl
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set view $::env(VIEW)
@@ -14,17 +14,8 @@ if {$view eq "lef"} {
 }
 
 # TIMING MODEL, ONE CORNER
-# Each session loads the cells of its own corner only, since with two corners loaded the fast model gets
-# the slow clock-to-output delays. The model is written into the results folder, and flow/finish_model.py
-# puts the derates into it before it joins the views.
+# The model is written into the results folder, and flow/finish_model.py puts the derates into it before
+# it joins the views.
 set corner [string toupper $view]
-read_lefs
-foreach file [corner_liberty $corner] {
-  read_liberty $file
-}
-read_db $results/final.odb
-read_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+read_routed $corner $::env(VIEW_SDC)
 write_timing_model -library_name $::env(DESIGN_NAME)_$view $results/model_$view.lib
