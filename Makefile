@@ -19,6 +19,7 @@ $(error REVISION is base or final, not $(REVISION))
 endif
 SIGNOFF_CONFIG := signoff/$(RUN_NAME).toml
 SIGNOFF_OUT := $(OUT)/signoff/$(RUN_NAME)
+SIGNOFF_FLAGS ?=
 export RESULTS_DIR := $(OUT)/$(RUN_NAME)
 # Set here and not taken from the environment, since a lane of the other revision exports its own.
 export REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -27,7 +28,7 @@ BASE_RESULTS_DIR := $(OUT)/dtfe
 include eco/final/final.mk
 
 .PHONY: ci ci-lanes ci-base ci-final ci-benches ci-flow model vectors vectors-check bench early check-slack \
-  routed own-checks signoff signoff-one clean
+  routed own-checks signoff signoff-one release clean
 
 # CONTINUOUS INTEGRATION
 # The two revisions' flows run side by side, each at its own pinned thread count, with the benches of
@@ -124,7 +125,13 @@ signoff:
 	exit $$status
 
 signoff-one: $(RESULTS_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); status=$$?; $(MAKE) -k own-checks views && exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k own-checks views && exit $$status
+
+# RELEASE
+# The whole sign-off with the command's release bars, under which nothing may stand open.
+release:
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--release signoff
 
 clean:
 	rm -rf $(OUT)/dtfe $(OUT)/dtfe_final $(OUT)/signoff $(OUT)/vectors $(OUT)/reports $(OUT)/ci_*.log
