@@ -304,6 +304,10 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 4.00
      - all runs passed; mutants 28 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2)
 
+Release 1.0: run RL1 ran ``make release`` from a clean checkout of commit dfddc4e, with
+SIGNOFF PASS under the release bars on both revisions, the own checks and the views
+(``rl1_release.rst``).
+
 Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``); run V2 wrote and
 checked both revisions' views from R5 and F6, with the integration example and the model and
 constraint checks on bad inputs (``v2_views.rst``).
