@@ -27,3 +27,18 @@ $(addprefix check-port-clocks-,$(PORT_CLOCK_SCENES)): check-port-clocks-%: $(RES
 	  > $(LOG_DIR)/check_port_clocks_$*.log 2>&1; status=$$?; \
 	  sed -n '/^port clocks/,/^wrote/p' $(LOG_DIR)/check_port_clocks_$*.log | grep -v '^wrote'; \
 	  if [ $$status -ne 0 ]; then tail -5 $(LOG_DIR)/check_port_clocks_$*.log; fi; exit $$status
+
+# HOLD AND CLOCK TREE FIGURES
+# Hold-repair cells by the pins they pad, the scan hops by what their flops share of the tree (FF, shift
+# mode), and the tree of clk (SS, functional mode), each in a session of its own.
+HOLD_MEASURE_DIR = $(REPORTS_DIR)/hold
+.PHONY: hold-report hold-measure-shift-FF hold-measure-func-SS
+
+hold-report: hold-measure-shift-FF hold-measure-func-SS
+	@$(PYTHON) flow/hold_report.py $(HOLD_MEASURE_DIR) --name "$(RUN_NAME)" > $(REPORTS_DIR)/hold_report.txt; \
+	  status=$$?; cat $(REPORTS_DIR)/hold_report.txt; exit $$status
+
+hold-measure-shift-FF hold-measure-func-SS: hold-measure-%: $(RESULTS_DIR)/final.def
+	@mkdir -p $(HOLD_MEASURE_DIR) $(LOG_DIR)
+	@CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) MEASURE_DIR=$(HOLD_MEASURE_DIR) \
+	  $(PNR) flow/hold_measure.tcl > $(LOG_DIR)/hold_measure_$*.log 2>&1 || (tail -20 $(LOG_DIR)/hold_measure_$*.log; false)
