@@ -140,15 +140,56 @@ Power
 south over the whole die. The top connects to them from above, along their length.
 
 In sign-off run S6 (base) the block drew 127.1 mW at SS (0.63 V, 100 C) on the workload
-run, about 202 mA, with the macros at the specification's power figures. The static drop
-with ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS``
-(0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
-since their drops add, so the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on
-``VSS`` from its bumps to the block's pins. In sign-off run SF3 the final revision drew
-129.3 mW on the same workload, about 205 mA, with a static drop of 6.57 mV on ``VDD`` (1.04%)
-and 5.77 mV on ``VSS`` (0.92%), so the same shares hold for the top. In both revisions the
-worst drop sits at a run-start bank along the south edge, and the macros draw about 111 mW of
-the total at the specification's figures, so the drop and power figures are estimates.
+run, about 202 mA. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
+(1.04%) and 5.77 mV on ``VSS`` (0.92%). The specification's limit of 3% a rail (18.9 mV) is
+shared between the levels, since their drops add, so the top may spend at most 12.3 mV on
+``VDD`` and 13.1 mV on ``VSS`` from its bumps to the block's pins. In sign-off run SF3 the
+final revision drew 129.3 mW on the same workload, about 205 mA, with a static drop of 6.57 mV
+on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%), so the same shares hold for the top. In
+both revisions the worst drop sits at a run-start bank along the south edge.
+
+That total is not one figure of one kind. The sign-off command counts each SRAM twice: once
+by the clock-pin energy of its Liberty view, charged on every clock edge of the workload, and
+once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a 256x64 and
+1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
+on that total. The split, from the sign-off command's power report and its table of
+instances (``make power-split``, ``flow/power_split.py``, on release run RL1, whose totals equal
+those of S6 and SF3), with the current of each part at 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - base
+     - final revision
+   * - total, on which the static drop rests
+     - 127.1 mW, 202 mA
+     - 129.3 mW, 205 mA
+   * - standard cells
+     - 16.4 mW, 26.0 mA
+     - 18.5 mW, 29.4 mA
+   * - of these: sequential, clock tree and gates, combinational
+     - 10.1, 4.7, 1.6 mW
+     - 11.5, 5.3, 1.7 mW
+   * - of these: leakage; hold-repair cells
+     - 1.1 mW; 0.04 mW
+     - 1.3 mW; 0.03 mW
+   * - SRAMs, Liberty clock-pin energy
+     - 69.6 mW, 110.5 mA
+     - 69.6 mW, 110.5 mA
+   * - SRAMs, the specification's figures for IR
+     - 41.1 mW, 65.2 mA
+     - 41.1 mW, 65.2 mA
+   * - standard cells with the specification's SRAM figures alone
+     - 57.5 mW, 91.3 mA
+     - 59.6 mW, 94.7 mA
+
+Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
+not a characterised figure of a real memory, and the specification's figures are planning
+values. For the top's grid, take the block at the total that its drop was computed at (about
+202 mA for the base and 205 mA for the final revision), which holds both SRAM parts and so
+errs high; where the top knows its memories' real figures, it can replace the two SRAM rows
+with them and keep the standard-cell row, which is the block's own.
 
 Timing models
 -------------

@@ -24,8 +24,10 @@ and with them free 369 um2. With the cells free, F5 reads 64.3%.
 In F5 the delay cells were free for every repair, and setup repair took HB1xp67 for port input
 buffers and rebuffers as well. Setup fell to -16.6 ps, 59 endpoints failing, all on
 ``dma2_seg_ready``. F6 frees the cells only around ``repair_timing -hold`` at the clock tree and
-global route, and bars them again afterwards. F6 reads 65.1% routed, with 12,061 delay cells among
-its hold cells.
+global route, and bars them again afterwards. F6 reads 65.1% routed. (This record gave 12,061
+delay cells among F6's hold cells; run H1 counted F6's routed database and found 14,598
+hold-repair cells, 8,371 of them delay cells, and 36 port input buffers that hold repair resized
+into delay cells, 8,407 HB cells in all. The earlier figure was not a count of that database.)
 
 Port-register clocks
 --------------------
