@@ -50,12 +50,21 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
+# The DMA ports' segment registers sit behind one clock gate a port and come latest of the port registers
+# (run H5: 27.9 ps after the mean in the base, 52.9 ps in the final revision, against 42.4). Those four gates
+# become ICGx3; with every gate at ICGx3 the port registers came 34.5 to 40.0 ps after the mean (runs H3, H4).
+# Every gate at ICGx3 loaded the nets that feed them past the clock pins' slew limit (run H4).
+export CTS_CLOCK_GATE_CELL = ICGx3_ASAP7_75t_L
+export CTS_CLOCK_GATES = *u_segment/u_gate/u_icg
 
 # TIMING REPAIR
 # Design repair keeps slews 10% under Liberty's limit, since the estimates before detailed routing fell short
 # of the extracted slews on the long scan_en branches.
 export SLEW_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup repair before and after detailed routing keeps 5 ps in hand: sign-off asks for release 1.0's
+# margins (+5.0 ps base, +4.6 ps final revision), and with the scan hops ordered on the tree the area
+# that hold repair no longer takes pays for it (runs H3 and H5).
+export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
@@ -67,6 +76,12 @@ export ROUTED_REPAIR_ROUNDS = 3
 # Clock pins over 55 ps of slew at TT, 5 ps inside sign-off's limit, get a buffer of their own.
 export ECO_CORNER = TT
 export ECO_CLOCK_SLEW = 55
+# The worst paths are repaired on the routed wires to 6 ps above zero, in rounds that route and extract
+# again and are taken back where timing gets worse: sign-off read the final revision's worst path 4.2 ps
+# below the router's extraction (run F1).
+export ECO_SETUP_MARGIN = 6
+export ECO_REPAIR_ROUNDS = 2
+export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
 
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.

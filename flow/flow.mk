@@ -21,10 +21,11 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/conf
 FLOORPLAN_INPUTS = $(SDC_FILE) $(FLOORPLAN_SCRIPTS) flow/config.mk
 PLACE_INPUTS = $(PLACE_SCRIPTS) flow/config.mk
 
+# Makes that run side by side in one results folder each write a stamp of their own first.
 $(RESULTS_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -43,7 +44,9 @@ $(RESULTS_DIR)/floorplan.odb: $(RESULTS_DIR)/synth.v $(RESULTS_DIR)/floorplan.in
 $(RESULTS_DIR)/placed.def: $(RESULTS_DIR)/floorplan.odb $(RESULTS_DIR)/place.inputs
 	$(PNR) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || (tail -30 $(LOG_DIR)/place.log; false)
 
-$(RESULTS_DIR)/scan_chains.tsv: $(RESULTS_DIR)/placed.def ;
+# The placement stage stitches the chains by location; the clock-tree stage orders them again on the tree
+# and writes the listing anew.
+$(RESULTS_DIR)/scan_chains.tsv: $(RESULTS_DIR)/cts.odb ;
 
 check-floorplan: $(RESULTS_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $(RESULTS_DIR)/placed.def
@@ -59,9 +62,11 @@ $(RESULTS_DIR)/%_small.png: $(RESULTS_DIR)/%.def flow/picture.tcl
 # CLOCK TREE, ROUTING, FILL AND GDS
 include tools/route.mk
 MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
-CTS_INPUTS = flow/cts.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
-ROUTE_INPUTS = flow/route.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
+CTS_INPUTS = flow/cts.tcl flow/hold_repair.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/clock_tree.tcl \
+  flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
+ROUTE_INPUTS = flow/route.tcl flow/hold_repair.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
+ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) \
+  $(ECO_TIMING_TCL) flow/config.mk
 GDS_INPUTS = flow/gds.py flow/config.mk
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -100,3 +105,23 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def $(RESULTS_DIR)/gds.inputs
 # Kept apart from the tool settings, so that a change to the check does not count as a change to the
 # synthesis inputs.
 include tools/equivalence.mk
+
+# CLOCK-TREE TRIALS
+# The clock-tree stage on the placed layout, in a folder of its own under build/trials, with the settings
+# given on make's command line (such as CTS_TOOL_ARGS or CTS_CLOCK_GATE_CELL), and the tree of its result on
+# estimated wires. The flow's own results are not touched.
+TRIAL ?= trial
+TRIAL_DIR = $(OUT)/trials/$(RUN_NAME)_$(TRIAL)
+.PHONY: trial-cts
+
+trial-cts: $(RESULTS_DIR)/placed.def
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/reports/hold $(TRIAL_DIR)/logs
+	ln -s $(abspath $(RESULTS_DIR)/placed.odb) $(TRIAL_DIR)/placed.odb
+	RESULTS_DIR=$(TRIAL_DIR) REPORTS_DIR=$(TRIAL_DIR)/reports LOG_DIR=$(TRIAL_DIR)/logs $(PNR) flow/cts.tcl \
+	  > $(TRIAL_DIR)/logs/cts.log 2>&1 || (tail -30 $(TRIAL_DIR)/logs/cts.log; false)
+	MEASURE_DB=$(TRIAL_DIR)/cts.odb MEASURE_DIR=$(TRIAL_DIR)/reports/hold CHECK_MODE=func CHECK_CORNER=SS \
+	  $(PNR) flow/hold_measure.tcl > $(TRIAL_DIR)/logs/hold_measure.log 2>&1 || (tail -30 $(TRIAL_DIR)/logs/hold_measure.log; false)
+	$(PYTHON) flow/hold_report.py $(TRIAL_DIR)/reports/hold --tree-only --name "$(RUN_NAME) trial $(TRIAL)" \
+	  > $(TRIAL_DIR)/reports/hold_report.txt
+	cat $(TRIAL_DIR)/reports/cts_slack.txt $(TRIAL_DIR)/reports/cts_area.txt $(TRIAL_DIR)/reports/hold_report.txt

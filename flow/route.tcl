@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/hold_repair.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_CORES)
@@ -33,9 +34,7 @@ foreach mode $::env(MODES) {
   read_sdc -mode $mode constraints/$mode.sdc
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-free_hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_cell_rules
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 global_connect

@@ -7,6 +7,10 @@ ifeq ($(REVISION),final)
 # allows. Leaves whose port registers come more than 12 ps after the mean on estimated wires are fed from one
 # stage higher (two leaves in run F6).
 export PORT_CLOCK_LATE = 12
+# The DMA ports' segment gates set the port registers' offset from the mean clock arrival here: as ICGx1
+# they put the segment registers 52.9 ps after the mean (run H5), as ICGx3 42.8 ps before it, which also
+# cost their input paths 19.7 ps of setup (run H6). They take the size between.
+export CTS_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 
 # HOLD REPAIR
 # Hold repair put 15,798 buffers into run F4, 8,204 of them on scan hops, and took the routed utilization to
@@ -20,8 +24,6 @@ ROUTE_INPUTS += eco/final/settings.mk
 # ECO
 # Sign-off read the scan enable's leaf along the bank row at 328 ps at SS (run F1), against the library's
 # 320, where the router's extraction gave 252, so the ECO stage splits leaves whose pins pass 200 ps there.
-# It read the worst path 4.2 ps below the router's extraction as well (-2.2 ps against +2.0), so the stage
-# repairs the routed paths to 6 ps above zero.
 export ECO_DATA_CORNER = SS
 export ECO_DATA_SLEW = 200
 export ECO_SCAN_BUFFER = BUFx8_ASAP7_75t_R
@@ -32,9 +34,5 @@ export ECO_TREE_BUFFER = BUFx16f_ASAP7_75t_L
 # A clock pin's own buffer put those port 0 segment registers a stage late, at 50 ps after the mean (run F5),
 # so it takes the leaf buffer's input.
 export ECO_CLOCK_FEED_UP = 1
-export ECO_SETUP_MARGIN = 6
-export ECO_REPAIR_ROUNDS = 2
-export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
-
-ECO_INPUTS += eco/final/settings.mk $(ECO_TIMING_TCL)
+ECO_INPUTS += eco/final/settings.mk
 endif
