@@ -27,39 +27,31 @@ export LOG_DIR := $(RESULTS_DIR)/logs
 BASE_RESULTS_DIR := $(OUT)/dtfe
 include eco/final/final.mk
 
-.PHONY: ci ci-lanes ci-base ci-final ci-benches ci-flow model vectors vectors-check bench early check-slack \
+.PHONY: ci ci-lanes ci-base ci-final ci-benches print-run-name model vectors vectors-check bench early check-slack \
   routed own-checks signoff signoff-one release clean
 
 # CONTINUOUS INTEGRATION
 # The two revisions' flows run side by side, each at its own pinned thread count, with the benches of
-# both beside them. Each lane prints the time of every stage.
+# both beside them. In each flow lane (flow/ci_lane.sh) the placed design's checks run beside the clock
+# tree and routing, and the routed layout's checks, one sign-off run each, beside the equivalence proof.
+# Each lane prints the time of every stage.
 ci: model vectors-check
 	$(MAKE) --no-print-directory -j3 ci-lanes
 	$(MAKE) --no-print-directory check-revisions
 
 ci-lanes: ci-base ci-final ci-benches
 
-ci-base:
-	$(MAKE) --no-print-directory -j1 REVISION=base ci-flow
+CI_ROUTED_STAGES = $(addprefix routed-,$(ROUTED_CHECKS)) equivalence check-cells check-macros
 
-ci-final:
-	$(MAKE) --no-print-directory -j1 REVISION=final ci-flow
+ci-base ci-final: ci-%:
+	MAKE='$(MAKE)' OUT=$(OUT) CI_ROUTED_STAGES='$(CI_ROUTED_STAGES)' sh flow/ci_lane.sh $*
 
 ci-benches:
 	$(MAKE) --no-print-directory -j1 REVISION=base bench
 	$(MAKE) --no-print-directory -j1 REVISION=final bench
 
-CI_FLOW_STEPS = synth floorplan place early check-floorplan check-slack cts route eco routed equivalence \
-  check-cells check-macros
-
-ci-flow:
-	@for step in $(CI_FLOW_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step > $(OUT)/ci_$(RUN_NAME)_$$step.log 2>&1; status=$$?; \
-	  cat $(OUT)/ci_$(RUN_NAME)_$$step.log; \
-	  echo "STAGE $(RUN_NAME) $$step $$(( $$(date +%s) - start )) s, exit $$status"; \
-	  [ $$status -eq 0 ] || exit $$status; \
-	done
+print-run-name:
+	@echo $(RUN_NAME)
 
 # MODEL AND BENCH
 model:
@@ -86,8 +78,10 @@ include flow/checks.mk
 include flow/views.mk
 include tools/netsim.mk
 
+# In CI it runs beside the clock tree and routing, so it takes a share of the cores.
+EARLY_CORES ?= 2
 early: $(RESULTS_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/placed.def --out $(SIGNOFF_OUT)-early
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_CORES) --early $(RESULTS_DIR)/placed.def --out $(SIGNOFF_OUT)-early
 
 # Negative placed slack passes only when signoff/pending lists it.
 check-slack: $(RESULTS_DIR)/placed.def
@@ -97,11 +91,20 @@ check-slack: $(RESULTS_DIR)/placed.def
 # The sign-off command's own checks of the routed layout: no illegal macro or unconnected supply, no
 # unrouted net, and no router violation or negative slack that signoff/pending does not list. Unconstrained
 # endpoints and constraints that match nothing are judged by the early check on the placed layout, which
-# reads the same constraints.
-ROUTED_CHECKS = placement,macros,grid,routing,slack
+# reads the same constraints. Each check is a run of its own, with its own folder, so that they can go side
+# by side. The routing check's tiles and the slack check's corners take the most time, so they get more of
+# the cores than the others.
+ROUTED_CHECKS = placement macros grid routing slack
+ROUTED_CHECK_CORES ?= 1
+ROUTED_CORES_routing = 6
+ROUTED_CORES_slack = 2
+.PHONY: $(addprefix routed-,$(ROUTED_CHECKS))
 
-routed: $(RESULTS_DIR)/final.def
-	signoff run $(SIGNOFF_CONFIG) --only $(ROUTED_CHECKS) --out $(SIGNOFF_OUT)-routed
+routed: $(addprefix routed-,$(ROUTED_CHECKS))
+
+$(addprefix routed-,$(ROUTED_CHECKS)): routed-%: $(RESULTS_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(or $(ROUTED_CORES_$*),$(ROUTED_CHECK_CORES)) --only $* \
+	  --out $(SIGNOFF_OUT)-routed-$*
 
 # OWN CHECKS
 # What the sign-off command does not judge: cell mix and utilization, macro placement, the clocks of the
@@ -126,7 +129,7 @@ signoff:
 
 signoff-one: $(RESULTS_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k own-checks views && exit $$status
+	$(MAKE) -k own-checks views power-split && exit $$status
 
 # RELEASE
 # The whole sign-off with the command's release bars, under which nothing may stand open.

@@ -42,3 +42,11 @@ hold-measure-shift-FF hold-measure-func-SS: hold-measure-%: $(RESULTS_DIR)/final
 	@mkdir -p $(HOLD_MEASURE_DIR) $(LOG_DIR)
 	@CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) MEASURE_DIR=$(HOLD_MEASURE_DIR) \
 	  $(PNR) flow/hold_measure.tcl > $(LOG_DIR)/hold_measure_$*.log 2>&1 || (tail -20 $(LOG_DIR)/hold_measure_$*.log; false)
+
+# POWER SPLIT
+# The sign-off power of the revision's last whole sign-off run, split into its parts (flow/power_split.py).
+.PHONY: power-split
+power-split:
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON) flow/power_split.py $(SIGNOFF_OUT) --name "$(RUN_NAME)" > $(REPORTS_DIR)/power_split.txt 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/power_split.txt; exit $$status
