@@ -27,10 +27,6 @@ ROUTE_INPUTS += eco/final/settings.mk
 export ECO_DATA_CORNER = SS
 export ECO_DATA_SLEW = 200
 export ECO_SCAN_BUFFER = BUFx8_ASAP7_75t_R
-# The port 0 segment registers' subtree starts with a stage of 94 ps slew at SS, which put them 55 ps after
-# the mean of the port registers (run F1), against 42.4 allowed. Tree buffers over 70 ps become the largest.
-export ECO_TREE_SLEW = 70
-export ECO_TREE_BUFFER = BUFx16f_ASAP7_75t_L
 # A clock pin's own buffer put those port 0 segment registers a stage late, at 50 ps after the mean (run F5),
 # so it takes the leaf buffer's input.
 export ECO_CLOCK_FEED_UP = 1
