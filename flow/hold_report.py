@@ -7,8 +7,11 @@ import collections
 import csv
 import pathlib
 import re
+import os
 import statistics
 import sys
+
+from unit_counts import cell_sizes
 
 
 def fail(message):
@@ -69,7 +72,15 @@ def report_hold(folder):
     ff = {row["register"]: row for row in table(folder, "registers_shift_ff.tsv",
                                                 ["register", "leaf", "gate", "early", "late"])}
     print()
-    print(f"hold-repair cells {len(hold)}")
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        fail("PLATFORM_DIR is not set, so the cells' areas are unknown")
+    sizes = cell_sizes(platform)
+    missing = {row["master"] for row in hold} - set(sizes)
+    if missing:
+        fail(f"no LEF size for {sorted(missing)}")
+    area = sum(sizes[row["master"]][0] * sizes[row["master"]][1] for row in hold)
+    print(f"hold-repair cells {len(hold)}, {area:.1f} um2")
     for master, count in collections.Counter(row["master"] for row in hold).most_common():
         print(f"  {master:24s} {count:6d}")
     print("by the pins they pad")
