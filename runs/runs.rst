@@ -188,8 +188,106 @@ global and detailed routing.
      - 43,543
      - not counted
      - f5_hold_cells.rst
+   * - H1
+     - 20f8366 (R5 and F6 rebuilt)
+     - 2
+     - measurement of the routed layouts
+     - +2.9, +2.9 (as R5, F6)
+     - 0
+     - +9.0, +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - 105,501 and 115,690
+     - h1_hold_cells.rst
+   * - H2
+     - working tree before af10a0f
+     - 2
+     - ECO after fill
+     - base +1.4, final -6.6
+     - base 0, final -53.5
+     - +7.2, +8.6 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - h2_scan_order.rst
+   * - H3
+     - working tree before af10a0f
+     - 2
+     - ECO after fill
+     - base -0.7, final -18.7
+     - base -0.8, final -1,573.5
+     - +8.8, +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - h2_scan_order.rst
+   * - H4
+     - working tree before af10a0f
+     - 2
+     - ECO after fill
+     - base -7.8, final -8.9
+     - base -24.5, final -32.4
+     - +8.0, +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - h2_scan_order.rst
+   * - H5
+     - working tree before af10a0f
+     - 2
+     - ECO after fill
+     - base +6.5, final +7.3
+     - 0
+     - +9.0, +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - h2_scan_order.rst
+   * - H6
+     - af10a0f (base; final revision as tried then)
+     - 2
+     - ECO after fill, GDS
+     - base +6.5, final -19.7
+     - base 0, final -925.3
+     - +8.8, +9.2 (FF)
+     - none
+     - 0
+     - 43,543
+     - 94,724 (base)
+     - h2_scan_order.rst
+   * - H7
+     - working tree before f729c52 (final revision)
+     - 2
+     - ECO after fill
+     - -9.3
+     - -41.4
+     - +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - not counted
+     - h2_scan_order.rst
+   * - H8
+     - f729c52 (final revision)
+     - 2
+     - ECO after fill, GDS
+     - +4.9
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - 43,543
+     - 104,268
+     - h2_scan_order.rst
 
-Runs F1 to F6 are the final revision, in the base's outline, pins and macro places.
+Runs F1 to F6 are the final revision, in the base's outline, pins and macro places. Runs H1 to
+H8 are release 1.1's area recovery on both revisions, from release 1.0's placements; where a row
+gives two figures, the first is the base's.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -252,6 +350,18 @@ Sign-off runs (the whole command):
      - none
      - +4.6, +9.2
      - f5_hold_cells.rst
+   * - S7
+     - H6 (commit af10a0f)
+     - SIGNOFF PASS, 28 passed
+     - none
+     - +6.5, +8.7
+     - s7_sf4_signoff.rst
+   * - SF4
+     - H8 (commit f729c52, final revision)
+     - SIGNOFF PASS, 29 passed
+     - none
+     - +4.3, +8.9
+     - s7_sf4_signoff.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -307,6 +417,10 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
 Release 1.0: run RL1 ran ``make release`` from a clean checkout of commit dfddc4e, with
 SIGNOFF PASS under the release bars on both revisions, the own checks and the views
 (``rl1_release.rst``).
+
+Release 1.1's work: runs H1 to H8 recovered the hold-repair area (``h1_hold_cells.rst``,
+``h2_scan_order.rst``), and sign-off runs S7 and SF4 signed the new layouts off
+(``s7_sf4_signoff.rst``); ``make release`` has not run on them.
 
 Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``); run V2 wrote and
 checked both revisions' views from R5 and F6, with the integration example and the model and
