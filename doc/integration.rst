@@ -21,19 +21,22 @@ Revisions
    * - base (``build/dtfe/views``)
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
-     - signed off (runs S5 and S6)
+     - signed off (runs S5 and S6 in release 1.0; S7 on layout run H6)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off (run SF3 on layout run F6)
+     - signed off (run SF3 on layout run F6 in release 1.0; SF4 on layout run H8)
 
 Both revisions are signed off, and both are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
 encoding is approved, and the base if it is not: the base ends a descriptor that reaches a
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
-routing or power hookup. The final revision keeps less margin: +4.6 ps of setup at SS against
-+5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps allowed.
-The final revision's figures below come from layout run F6 and its sign-off run SF3, the
-base's from run R5 and its sign-off runs S5 and S6.
+routing or power hookup. The final revision keeps less margin: in release 1.0, +4.6 ps of
+setup at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of
+42.4 ps allowed; on the layouts of main since (H6 and H8), +4.3 ps against +6.5 ps and 37.0 ps
+against 32.5 ps. The figures below are release 1.0's, from layout run F6 and its sign-off run
+SF3 for the final revision and from run R5 and its sign-off runs S5 and S6 for the base, except
+in the power section, which gives both. The views in ``build/`` are those of the layouts that
+``make`` builds, which are main's; release 1.0's come from its commit, dfddc4e.
 
 Pins
 ----
@@ -139,13 +142,14 @@ Power
 ``VDD`` and ``VSS`` are M9 stripes 1.6 um wide, 10.8 um apart for each net, running north to
 south over the whole die. The top connects to them from above, along their length.
 
-In sign-off run S6 (base) the block drew 127.1 mW at SS (0.63 V, 100 C) on the workload
-run, about 202 mA. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
-(1.04%) and 5.77 mV on ``VSS`` (0.92%). The specification's limit of 3% a rail (18.9 mV) is
-shared between the levels, since their drops add, so the top may spend at most 12.3 mV on
-``VDD`` and 13.1 mV on ``VSS`` from its bumps to the block's pins. In sign-off run SF3 the
-final revision drew 129.3 mW on the same workload, about 205 mA, with a static drop of 6.57 mV
-on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%), so the same shares hold for the top. In
+Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
+revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. The
+layouts of main since release 1.0 (base layout H6, sign-off run S7; final revision layout H8,
+sign-off run SF4) draw 126.8 mW and 128.9 mW, about 201 and 205 mA. The static drop with
+ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%) in
+release 1.0, and 6.56 mV (1.04%) on ``VDD`` in S7 and 6.57 mV (1.04%) in SF4. The specification's
+limit of 3% a rail (18.9 mV) is shared between the levels, since their drops add, so the top may
+spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS`` from its bumps to the block's pins. In
 both revisions the worst drop sits at a run-start bank along the south edge.
 
 That total is not one figure of one kind. The sign-off command counts each SRAM twice: once
@@ -153,41 +157,58 @@ by the clock-pin energy of its Liberty view, charged on every clock edge of the 
 once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a 256x64 and
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
-instances (``make power-split``, ``flow/power_split.py``, on release run RL1, whose totals equal
-those of S6 and SF3), with the current of each part at 0.63 V:
+instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
+equal those of S6 and SF3), with the current of each part at 0.63 V:
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - base
-     - final revision
+     - base, 1.0 (RL1)
+     - base, S7
+     - final revision, 1.0 (RL1)
+     - final revision, SF4
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
+     - 126.8 mW, 201 mA
      - 129.3 mW, 205 mA
+     - 128.9 mW, 205 mA
    * - standard cells
      - 16.4 mW, 26.0 mA
+     - 16.1 mW, 25.5 mA
      - 18.5 mW, 29.4 mA
+     - 18.2 mW, 28.9 mA
    * - of these: sequential, clock tree and gates, combinational
      - 10.1, 4.7, 1.6 mW
+     - 10.1, 4.5, 1.5 mW
      - 11.5, 5.3, 1.7 mW
+     - 11.5, 5.0, 1.7 mW
    * - of these: leakage; hold-repair cells
      - 1.1 mW; 0.04 mW
+     - 1.1 mW; 0.01 mW
      - 1.3 mW; 0.03 mW
+     - 1.3 mW; 0.02 mW
    * - SRAMs, Liberty clock-pin energy
+     - 69.6 mW, 110.5 mA
+     - 69.6 mW, 110.5 mA
      - 69.6 mW, 110.5 mA
      - 69.6 mW, 110.5 mA
    * - SRAMs, the specification's figures for IR
      - 41.1 mW, 65.2 mA
      - 41.1 mW, 65.2 mA
+     - 41.1 mW, 65.2 mA
+     - 41.1 mW, 65.2 mA
    * - standard cells with the specification's SRAM figures alone
      - 57.5 mW, 91.3 mA
+     - 57.2 mW, 90.7 mA
      - 59.6 mW, 94.7 mA
+     - 59.3 mW, 94.1 mA
 
 Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
 not a characterised figure of a real memory, and the specification's figures are planning
 values. For the top's grid, take the block at the total that its drop was computed at (about
-202 mA for the base and 205 mA for the final revision), which holds both SRAM parts and so
+201 mA for the base and 205 mA for the final revision in S7 and SF4), which holds both SRAM
+parts and so
 errs high; where the top knows its memories' real figures, it can replace the two SRAM rows
 with them and keep the standard-cell row, which is the block's own.
 
