@@ -97,7 +97,7 @@ check-slack: $(RESULTS_DIR)/placed.def
 ROUTED_CHECKS = placement macros grid routing slack
 ROUTED_CHECK_CORES ?= 1
 ROUTED_CORES_routing = 6
-ROUTED_CORES_slack = 2
+ROUTED_CORES_slack = 4
 .PHONY: $(addprefix routed-,$(ROUTED_CHECKS))
 
 routed: $(addprefix routed-,$(ROUTED_CHECKS))
