@@ -82,6 +82,14 @@ export ECO_CLOCK_SLEW = 55
 export ECO_SETUP_MARGIN = 6
 export ECO_REPAIR_ROUNDS = 2
 export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
+# After that repair, cells take another threshold flavor of the same footprint, with no new placement or
+# wiring (flow/vt_swap.tcl): the launching flops of hold paths under 11 ps at FF the next slower one, the
+# cells of setup paths under 7 ps at SS the fastest. Hold repair stops at its margin of 5 ps, and left the
+# scan hops within one leaf at 8.7 to 10 ps (base) and 9.0 to 10 ps (final revision), under release 1.0's
+# +9.8 and +9.2 ps. A trial on layouts H6 and H8 swapped 27 and 18 flops for hold and 1 and 4 cells for
+# setup, and sign-off's slack check then read +6.5 and +10.2 ps (base), +8.8 and +9.4 ps (final revision).
+export ECO_VT_HOLD = 11
+export ECO_VT_SETUP = 7
 
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.

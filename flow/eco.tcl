@@ -147,5 +147,12 @@ if {$repair} {
   source $::env(ECO_TIMING_TCL)
 }
 
+# THRESHOLD FLAVORS
+# Where a revision sets ECO_VT_HOLD or ECO_VT_SETUP, the last picoseconds come from flavor swaps, which
+# change neither placement nor wiring.
+if {[info exists ::env(ECO_VT_HOLD)] || [info exists ::env(ECO_VT_SETUP)]} {
+  source flow/vt_swap.tcl
+}
+
 set final final
 source flow/finish.tcl

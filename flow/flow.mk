@@ -65,7 +65,7 @@ MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
 CTS_INPUTS = flow/cts.tcl flow/hold_repair.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/clock_tree.tcl \
   flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
 ROUTE_INPUTS = flow/route.tcl flow/hold_repair.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) \
+ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/vt_swap.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) \
   $(ECO_TIMING_TCL) flow/config.mk
 GDS_INPUTS = flow/gds.py flow/config.mk
 

@@ -1,0 +1,209 @@
+# THRESHOLD FLAVOR SWAPS, ECO STAGE
+# The last picoseconds of hold and setup on the routed layout, with no change of placement or wiring: a cell
+# is exchanged for its twin of another threshold flavor, which has the same footprint, pins and pin shapes.
+# Sourced by flow/eco.tcl with the design loaded at every scene, on the extraction of the last repair.
+#
+# Hold (ECO_VT_HOLD, ps): a scan hop between two flops on one leaf shares its whole clock path, so hold
+# repair, aiming at its own margin, leaves it at what the launching flop's clock-to-output gives. Where such a
+# path lies under the target at the fast corner, its launching flop takes the next slower flavor: from SLVT to
+# LVT, its clock-to-output grows by about 4 ps at FF and 11 ps at SS. An input port's buffer is swapped alike;
+# on layouts H6 and H8 the buffers of the input paths under 11 ps were RVT, the slowest, already.
+#
+# Setup (ECO_VT_SETUP, ps): on the worst path at the slow corner, cells of a slower flavor, and the clock
+# buffer that only its launching end passes, take the fastest flavor, one at a time.
+#
+# A swap stays only where, after it, neither the worst setup nor the worst hold slack of any scene is lower
+# than before it, and the path it was made for is better. Every swap is listed in eco_vt_swaps.txt.
+
+# The twin of another flavor: the same cell name with that flavor's suffix, where the library has one.
+proc vt_twin {master flavor} {
+  if {![regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$flavor" twin]} {
+    return ""
+  }
+  if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc vt_flavor {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavor]} {
+    return $flavor
+  }
+  return ""
+}
+
+# Worst slack of one side over the scenes of the given corner, in ps.
+proc vt_worst {side scenes} {
+  set worst ""
+  foreach scene $scenes {
+    foreach end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] {
+      set value [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "vt_swap: no $side path in scenes $scenes"
+  }
+  return $worst
+}
+
+# The worst path to one endpoint pin, over the scenes given.
+proc vt_end_slack {pin side scenes} {
+  set worst ""
+  foreach scene $scenes {
+    foreach end [find_timing_paths -scenes $scene -to $pin -path_delay $side -group_path_count 1] {
+      set value [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc vt_scenes {corner} {
+  set names {}
+  foreach scene [sta::scenes] {
+    if {[string match *_[string tolower $corner] [$scene name]]} {
+      lappend names [$scene name]
+    }
+  }
+  return $names
+}
+
+# One swap, kept or taken back. Returns 1 where kept.
+proc vt_try {inst twin pin side why} {
+  global vt_log vt_slow vt_fast
+  set before_setup [vt_worst max $vt_slow]
+  set before_hold [vt_worst min $vt_fast]
+  set scenes [expr {$side eq "min" ? $vt_fast : $vt_slow}]
+  set before_path [vt_end_slack $pin $side $scenes]
+  set master [[$inst getMaster] getName]
+  replace_cell [$inst getName] $twin
+  set after_setup [vt_worst max $vt_slow]
+  set after_hold [vt_worst min $vt_fast]
+  set after_path [vt_end_slack $pin $side $scenes]
+  set kept [expr {$after_setup >= $before_setup - 1e-3 && $after_hold >= $before_hold - 1e-3
+    && $after_path > $before_path + 1e-3}]
+  if {!$kept} {
+    replace_cell [$inst getName] $master
+  }
+  puts $vt_log [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" \
+    [expr {$kept ? "kept" : "undone"}] $why [$inst getName] $master $twin \
+    $before_path $after_path $before_setup $after_setup $before_hold $after_hold]
+  flush $vt_log
+  return $kept
+}
+
+set vt_slow [vt_scenes SS]
+set vt_fast [vt_scenes FF]
+set vt_log [open $reports/eco_vt_swaps.txt w]
+puts $vt_log "swap\tfor\tcell\tfrom\tto\tpath_before\tpath_after\tsetup_before\tsetup_after\thold_before\thold_after"
+set vt_block [ord::get_db_block]
+set vt_swapped {}
+
+# HOLD
+# Each endpoint under the target at FF, worst first: the cell that launches its path, a flop or an input
+# port's buffer, takes the next slower flavor where there is one.
+if {[info exists ::env(ECO_VT_HOLD)] && $::env(ECO_VT_HOLD) ne ""} {
+  set tried {}
+  set ends {}
+  foreach scene $vt_fast {
+    foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_VT_HOLD)] {
+      lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end endpoint]] \
+        [get_property $end startpoint] $end]
+    }
+  }
+  foreach entry [lsort -real -index 0 $ends] {
+    lassign $entry slack pin start end
+    set inst NULL
+    if {[get_property $start is_port]} {
+      # From an input port, the first cell of the path: the port's own buffer.
+      foreach path_pin [[$end path] pins] {
+        if {![get_property $path_pin is_port]} {
+          set inst [$vt_block findInst [get_full_name [get_property $path_pin instance]]]
+          break
+        }
+      }
+    } elseif {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
+      set inst [$vt_block findInst [get_full_name $start_inst]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $tried} continue
+    lappend tried [$inst getName]
+    set master [[$inst getMaster] getName]
+    set slower [dict get {SL L L R R ""} [vt_flavor $master]]
+    if {$slower eq ""} continue
+    set twin [vt_twin $master $slower]
+    if {$twin eq ""} continue
+    if {[vt_end_slack $pin min $vt_fast] >= $::env(ECO_VT_HOLD)} continue
+    if {[vt_try $inst $twin $pin min hold]} {
+      lappend vt_swapped [$inst getName]
+    }
+  }
+}
+
+# SETUP
+# The worst endpoint at SS, over and over, until it meets the target or none of its cells can be swapped to
+# its good, since the worst slack can then rise no further.
+if {[info exists ::env(ECO_VT_SETUP)] && $::env(ECO_VT_SETUP) ne ""} {
+  for {set round 0} {$round < 50} {incr round} {
+    set worst ""
+    foreach scene $vt_slow {
+      foreach end [find_timing_paths -scenes $scene -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_VT_SETUP)] {
+        set name [get_full_name [get_property $end endpoint]]
+        set value [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $value < [lindex $worst 0]} {
+          set worst [list $value $name $end]
+        }
+      }
+    }
+    if {$worst eq ""} break
+    lassign $worst slack pin end
+    # Cells of the data path, and the launching end's own clock buffer where it drives that clock pin
+    # alone, so that the capturing end does not share it.
+    set cells {}
+    foreach path_pin [[$end path] pins] {
+      set inst_name [get_full_name [get_property $path_pin instance]]
+      if {$inst_name ni $cells} {
+        lappend cells $inst_name
+      }
+    }
+    set start [get_property $end startpoint]
+    if {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
+      set start_db [$vt_block findInst [get_full_name $start_inst]]
+      set clock_iterm NULL
+      if {$start_db ne "NULL"} {
+        set clock_iterm [$start_db findITerm [expr {[[$start_db getMaster] isBlock] ? "clk" : "CLK"}]]
+      }
+      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+        set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [llength [[$clock_iterm getNet] getITerms]] == 2} {
+          lappend cells [[$driver getInst] getName]
+        }
+      }
+    }
+    set gained 0
+    foreach name $cells {
+      set inst [$vt_block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $vt_swapped} continue
+      set master [[$inst getMaster] getName]
+      if {[vt_flavor $master] in {"" SL}} continue
+      set twin [vt_twin $master SL]
+      if {$twin eq ""} continue
+      if {[vt_try $inst $twin $pin max setup]} {
+        lappend vt_swapped [$inst getName]
+        set gained 1
+        break
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+}
+close $vt_log
