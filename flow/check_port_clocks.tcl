@@ -19,8 +19,12 @@ foreach macro $macros {
 }
 
 # ROUTED DESIGN
-read_db $results/final.odb
-read_spef $results/final.spef
+# The final layout, or the one that PORT_CLOCKS_DB names, such as the filled layout that the ECO stage reads;
+# the listing of another layout carries its name in front.
+set db [expr {[info exists ::env(PORT_CLOCKS_DB)] ? $::env(PORT_CLOCKS_DB) : "final"}]
+set listing $reports/[expr {$db eq "final" ? "" : "${db}_"}]port_clocks_${mode}_[string tolower $corner].txt
+read_db $results/$db.odb
+read_spef $results/$db.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -91,7 +95,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-set out [open $reports/port_clocks_${mode}_[string tolower $corner].txt w]
+set out [open $listing w]
 proc say {text} {
   puts $::out $text
   puts $text
@@ -173,7 +177,7 @@ if {!$checked} {
 # TIMER SKEW
 puts $out "\ntimer skew and latency"
 close $out
-report_clock_skew -digits 1 >> $reports/port_clocks_${mode}_[string tolower $corner].txt
-report_clock_latency -digits 1 >> $reports/port_clocks_${mode}_[string tolower $corner].txt
+report_clock_skew -digits 1 >> $listing
+report_clock_latency -digits 1 >> $listing
 
 exit [expr {$failed ? 1 : 0}]

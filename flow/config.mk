@@ -90,6 +90,12 @@ export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
 # setup, and sign-off's slack check then read +6.5 and +10.2 ps (base), +8.8 and +9.4 ps (final revision).
 export ECO_VT_HOLD = 11
 export ECO_VT_SETUP = 7
+# Before that repair, the leaves whose port registers come over 20 ps after the mean clock arrival take the
+# fastest flavor, those over 20 ps before it a slower one, and the repair mends the paths that this costs.
+# In the base, the 17 registers of one DMA segment leaf came 33.8 ps late on layout H6 (33.4 ps at FF); with
+# that leaf and two more as SLVT the own check read 22.1 ps at SS and 28.8 ps at FF, and the repair won back
+# the setup that they cost (three paths at -1.1 ps before it).
+export ECO_VT_OFFSET = 20
 
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.

@@ -57,6 +57,11 @@ if {[info exists ::env(ECO_TREE_SLEW)]} {
   close $listing
 }
 
+# THRESHOLD FLAVORS OF THE PORT REGISTERS' LEAVES
+# Where a revision sets ECO_VT_OFFSET, ahead of the repair below (flow/vt_swap.tcl).
+source flow/vt_swap.tcl
+vt_offset_swaps $reports/filled_port_clocks_func_ss.txt
+
 set repair [info exists ::env(ECO_SETUP_MARGIN)]
 if {[dict size $late] || [llength $slow] || $repair} {
   remove_fillers
@@ -147,12 +152,11 @@ if {$repair} {
   source $::env(ECO_TIMING_TCL)
 }
 
-# THRESHOLD FLAVORS
+# THRESHOLD FLAVORS, AFTER THE REPAIR
 # Where a revision sets ECO_VT_HOLD or ECO_VT_SETUP, the last picoseconds come from flavor swaps, which
 # change neither placement nor wiring.
-if {[info exists ::env(ECO_VT_HOLD)] || [info exists ::env(ECO_VT_SETUP)]} {
-  source flow/vt_swap.tcl
-}
+vt_slack_swaps
+vt_done
 
 set final final
 source flow/finish.tcl

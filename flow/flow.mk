@@ -65,7 +65,8 @@ MODE_SDC = $(foreach mode,$(MODES),constraints/$(mode).sdc)
 CTS_INPUTS = flow/cts.tcl flow/hold_repair.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/clock_tree.tcl \
   flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
 ROUTE_INPUTS = flow/route.tcl flow/hold_repair.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) flow/config.mk
-ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/vt_swap.tcl flow/finish.tcl flow/libraries.tcl $(MODE_SDC) $(ROUTE_HOOKS) \
+ECO_INPUTS = flow/eco.tcl flow/eco_measure.tcl flow/vt_swap.tcl flow/check_port_clocks.tcl flow/finish.tcl flow/libraries.tcl \
+  $(MODE_SDC) $(ROUTE_HOOKS) \
   $(ECO_TIMING_TCL) flow/config.mk
 GDS_INPUTS = flow/gds.py flow/config.mk
 
@@ -92,6 +93,10 @@ $(RESULTS_DIR)/final.def: $(RESULTS_DIR)/filled.def $(RESULTS_DIR)/eco.inputs
 	$(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure.log 2>&1 || (tail -30 $(LOG_DIR)/eco_measure.log; false)
 	$(if $(ECO_DATA_SLEW),ECO_MEASURE=data $(PNR) flow/eco_measure.tcl > $(LOG_DIR)/eco_measure_data.log 2>&1 \
 	  || (tail -30 $(LOG_DIR)/eco_measure_data.log; false))
+	$(if $(ECO_VT_OFFSET),rm -f $(REPORTS_DIR)/filled_port_clocks_func_ss.txt; \
+	  PORT_CLOCKS_DB=filled CHECK_MODE=func CHECK_CORNER=SS $(PNR) flow/check_port_clocks.tcl \
+	  > $(LOG_DIR)/eco_port_clocks.log 2>&1; grep -q '^clk  *port register' $(REPORTS_DIR)/filled_port_clocks_func_ss.txt \
+	  || (tail -30 $(LOG_DIR)/eco_port_clocks.log; false))
 	$(PNR) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || (tail -30 $(LOG_DIR)/eco.log; false)
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.def ;

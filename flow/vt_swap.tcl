@@ -13,7 +13,16 @@
 # buffer that only its launching end passes, take the fastest flavor, one at a time.
 #
 # A swap stays only where, after it, neither the worst setup nor the worst hold slack of any scene is lower
-# than before it, and the path it was made for is better. Every swap is listed in eco_vt_swaps.txt.
+# than before it, and the path it was made for is better.
+#
+# Port registers (ECO_VT_OFFSET, ps): the port budgets count from the registers' mean clock arrival, so a
+# leaf whose port registers come later than that after the mean, on the filled layout at SS in the functional
+# mode, takes the fastest flavor, and one whose registers come that much before it a slower one. These swaps
+# move clock edges, so they come before the repair on routed wires, which mends the paths that they cost; the
+# two others come after it.
+#
+# Every swap is listed in eco_vt_swaps.txt. flow/eco.tcl sources this file once the design is loaded, and
+# calls vt_offset_swaps, vt_slack_swaps and vt_done.
 
 # The twin of another flavor: the same cell name with that flavor's suffix, where the library has one.
 proc vt_twin {master flavor} {
@@ -105,105 +114,168 @@ puts $vt_log "swap\tfor\tcell\tfrom\tto\tpath_before\tpath_after\tsetup_before\t
 set vt_block [ord::get_db_block]
 set vt_swapped {}
 
-# HOLD
-# Each endpoint under the target at FF, worst first: the cell that launches its path, a flop or an input
-# port's buffer, takes the next slower flavor where there is one.
-if {[info exists ::env(ECO_VT_HOLD)] && $::env(ECO_VT_HOLD) ne ""} {
-  set tried {}
-  set ends {}
-  foreach scene $vt_fast {
-    foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_VT_HOLD)] {
-      lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end endpoint]] \
-        [get_property $end startpoint] $end]
-    }
+# PORT REGISTERS
+# From the own check's listing of the filled layout: each port register's leaf, the tree cell that drives
+# its clock pin, with the mean offset of its port registers past the bound.
+proc vt_offset_swaps {listing} {
+  global vt_log vt_block vt_swapped
+  if {![info exists ::env(ECO_VT_OFFSET)] || $::env(ECO_VT_OFFSET) eq ""} {
+    return
   }
-  foreach entry [lsort -real -index 0 $ends] {
-    lassign $entry slack pin start end
-    set inst NULL
-    if {[get_property $start is_port]} {
-      # From an input port, the first cell of the path: the port's own buffer.
+  set file [open $listing]
+  set rows 0
+  set table 0
+  set leaves [dict create]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+) port register} $line -> clock]} {
+      set table [expr {$clock eq "clk"}]
+      continue
+    }
+    if {[string trim $line] eq ""} {
+      set table 0
+    }
+    if {!$table} continue
+    lassign $line pin side delay offset
+    if {[llength $line] < 4 || ![string is double -strict $offset]} {
+      error "vt_swap: unread line in $listing: $line"
+    }
+    incr rows
+    set inst [$vt_block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
+      error "vt_swap: no clock pin $pin in the layout"
+    }
+    set driver [[[$inst findITerm [file tail $pin]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [[$driver getInst] getName] $offset
+  }
+  close $file
+  if {!$rows} {
+    error "vt_swap: no port register of clk in $listing"
+  }
+  set bound $::env(ECO_VT_OFFSET)
+  dict for {name offsets} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+    if {abs($mean) <= $bound} continue
+    set inst [$vt_block findInst $name]
+    set master [[$inst getMaster] getName]
+    set flavor [expr {$mean > 0 ? "SL" : [dict get {SL L L R R ""} [vt_flavor $master]]}]
+    if {$flavor eq ""} continue
+    set twin [vt_twin $master $flavor]
+    if {$twin eq ""} continue
+    replace_cell $name $twin
+    lappend vt_swapped $name
+    puts $vt_log [format "kept\toffset\t%s\t%s\t%s\t%+.2f\t\t\t\t\t" $name $master $twin $mean]
+    flush $vt_log
+  }
+}
+
+proc vt_slack_swaps {} {
+  global vt_log vt_block vt_swapped vt_slow vt_fast
+
+  # HOLD
+  # Each endpoint under the target at FF, worst first: the cell that launches its path, a flop or an input
+  # port's buffer, takes the next slower flavor where there is one.
+  if {[info exists ::env(ECO_VT_HOLD)] && $::env(ECO_VT_HOLD) ne ""} {
+    set tried {}
+    set ends {}
+    foreach scene $vt_fast {
+      foreach end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_VT_HOLD)] {
+        lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end endpoint]] \
+          [get_property $end startpoint] $end]
+      }
+    }
+    foreach entry [lsort -real -index 0 $ends] {
+      lassign $entry slack pin start end
+      set inst NULL
+      if {[get_property $start is_port]} {
+        # From an input port, the first cell of the path: the port's own buffer.
+        foreach path_pin [[$end path] pins] {
+          if {![get_property $path_pin is_port]} {
+            set inst [$vt_block findInst [get_full_name [get_property $path_pin instance]]]
+            break
+          }
+        }
+      } elseif {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
+        set inst [$vt_block findInst [get_full_name $start_inst]]
+      }
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $tried} continue
+      lappend tried [$inst getName]
+      set master [[$inst getMaster] getName]
+      set slower [dict get {SL L L R R ""} [vt_flavor $master]]
+      if {$slower eq ""} continue
+      set twin [vt_twin $master $slower]
+      if {$twin eq ""} continue
+      if {[vt_end_slack $pin min $vt_fast] >= $::env(ECO_VT_HOLD)} continue
+      if {[vt_try $inst $twin $pin min hold]} {
+        lappend vt_swapped [$inst getName]
+      }
+    }
+}
+
+  # SETUP
+  # The worst endpoint at SS, over and over, until it meets the target or none of its cells can be swapped to
+  # its good, since the worst slack can then rise no further.
+  if {[info exists ::env(ECO_VT_SETUP)] && $::env(ECO_VT_SETUP) ne ""} {
+    for {set round 0} {$round < 50} {incr round} {
+      set worst ""
+      foreach scene $vt_slow {
+        foreach end [find_timing_paths -scenes $scene -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+          -slack_max $::env(ECO_VT_SETUP)] {
+          set name [get_full_name [get_property $end endpoint]]
+          set value [sta::time_sta_ui [$end slack]]
+          if {$worst eq "" || $value < [lindex $worst 0]} {
+            set worst [list $value $name $end]
+          }
+        }
+      }
+      if {$worst eq ""} break
+      lassign $worst slack pin end
+      # Cells of the data path, and the launching end's own clock buffer where it drives that clock pin
+      # alone, so that the capturing end does not share it.
+      set cells {}
       foreach path_pin [[$end path] pins] {
-        if {![get_property $path_pin is_port]} {
-          set inst [$vt_block findInst [get_full_name [get_property $path_pin instance]]]
+        set inst_name [get_full_name [get_property $path_pin instance]]
+        if {$inst_name ni $cells} {
+          lappend cells $inst_name
+        }
+      }
+      set start [get_property $end startpoint]
+      if {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
+        set start_db [$vt_block findInst [get_full_name $start_inst]]
+        set clock_iterm NULL
+        if {$start_db ne "NULL"} {
+          set clock_iterm [$start_db findITerm [expr {[[$start_db getMaster] isBlock] ? "clk" : "CLK"}]]
+        }
+        if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
+          set driver [[$clock_iterm getNet] getFirstOutput]
+          if {$driver ne "NULL" && [llength [[$clock_iterm getNet] getITerms]] == 2} {
+            lappend cells [[$driver getInst] getName]
+          }
+        }
+      }
+      set gained 0
+      foreach name $cells {
+        set inst [$vt_block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $vt_swapped} continue
+        set master [[$inst getMaster] getName]
+        if {[vt_flavor $master] in {"" SL}} continue
+        set twin [vt_twin $master SL]
+        if {$twin eq ""} continue
+        if {[vt_try $inst $twin $pin max setup]} {
+          lappend vt_swapped [$inst getName]
+          set gained 1
           break
         }
       }
-    } elseif {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
-      set inst [$vt_block findInst [get_full_name $start_inst]]
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $tried} continue
-    lappend tried [$inst getName]
-    set master [[$inst getMaster] getName]
-    set slower [dict get {SL L L R R ""} [vt_flavor $master]]
-    if {$slower eq ""} continue
-    set twin [vt_twin $master $slower]
-    if {$twin eq ""} continue
-    if {[vt_end_slack $pin min $vt_fast] >= $::env(ECO_VT_HOLD)} continue
-    if {[vt_try $inst $twin $pin min hold]} {
-      lappend vt_swapped [$inst getName]
+      if {!$gained} {
+        break
+      }
     }
   }
 }
 
-# SETUP
-# The worst endpoint at SS, over and over, until it meets the target or none of its cells can be swapped to
-# its good, since the worst slack can then rise no further.
-if {[info exists ::env(ECO_VT_SETUP)] && $::env(ECO_VT_SETUP) ne ""} {
-  for {set round 0} {$round < 50} {incr round} {
-    set worst ""
-    foreach scene $vt_slow {
-      foreach end [find_timing_paths -scenes $scene -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-        -slack_max $::env(ECO_VT_SETUP)] {
-        set name [get_full_name [get_property $end endpoint]]
-        set value [sta::time_sta_ui [$end slack]]
-        if {$worst eq "" || $value < [lindex $worst 0]} {
-          set worst [list $value $name $end]
-        }
-      }
-    }
-    if {$worst eq ""} break
-    lassign $worst slack pin end
-    # Cells of the data path, and the launching end's own clock buffer where it drives that clock pin
-    # alone, so that the capturing end does not share it.
-    set cells {}
-    foreach path_pin [[$end path] pins] {
-      set inst_name [get_full_name [get_property $path_pin instance]]
-      if {$inst_name ni $cells} {
-        lappend cells $inst_name
-      }
-    }
-    set start [get_property $end startpoint]
-    if {![catch {get_property $start instance} start_inst] && $start_inst ne ""} {
-      set start_db [$vt_block findInst [get_full_name $start_inst]]
-      set clock_iterm NULL
-      if {$start_db ne "NULL"} {
-        set clock_iterm [$start_db findITerm [expr {[[$start_db getMaster] isBlock] ? "clk" : "CLK"}]]
-      }
-      if {$clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL"} {
-        set driver [[$clock_iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && [llength [[$clock_iterm getNet] getITerms]] == 2} {
-          lappend cells [[$driver getInst] getName]
-        }
-      }
-    }
-    set gained 0
-    foreach name $cells {
-      set inst [$vt_block findInst $name]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getName] in $vt_swapped} continue
-      set master [[$inst getMaster] getName]
-      if {[vt_flavor $master] in {"" SL}} continue
-      set twin [vt_twin $master SL]
-      if {$twin eq ""} continue
-      if {[vt_try $inst $twin $pin max setup]} {
-        lappend vt_swapped [$inst getName]
-        set gained 1
-        break
-      }
-    }
-    if {!$gained} {
-      break
-    }
-  }
+proc vt_done {} {
+  global vt_log
+  close $vt_log
 }
-close $vt_log
