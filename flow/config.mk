@@ -90,12 +90,13 @@ export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
 # setup, and sign-off's slack check then read +6.5 and +10.2 ps (base), +8.8 and +9.4 ps (final revision).
 export ECO_VT_HOLD = 11
 export ECO_VT_SETUP = 7
-# Before that repair, the leaves whose port registers come over 20 ps after the mean clock arrival take the
-# fastest flavor, those over 20 ps before it a slower one, and the repair mends the paths that this costs.
-# In the base, the 17 registers of one DMA segment leaf came 33.8 ps late on layout H6 (33.4 ps at FF); with
-# that leaf and two more as SLVT the own check read 22.1 ps at SS and 28.8 ps at FF, and the repair won back
-# the setup that they cost (three paths at -1.1 ps before it).
-export ECO_VT_OFFSET = 20
+# Before that repair, the leaves whose port registers come more than ECO_VT_OFFSET ps after the mean clock
+# arrival can take the fastest flavor, and the repair then mends the paths that this costs. No revision
+# sets it (run H9). In the base, three DMA segment leaves as SLVT took the worst port register from 33.8 to
+# 22.1 ps after the mean at SS (33.4 to 28.8 ps at FF), but sign-off then read the inputs into those
+# registers (dma1_seg_ready, dma2_seg_ready) at +3.3 ps of setup, under release 1.0's +5.0, where the flow
+# read +7.3. In the final revision 21 leaves of the DMA port 1 segment group took the flow's setup to +4.0 ps.
+export ECO_VT_OFFSET =
 
 # FILL
 # Each threshold has fillers of its own, since the implant must run on between cells of one flavour.

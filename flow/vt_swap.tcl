@@ -83,20 +83,52 @@ proc vt_scenes {corner} {
   return $names
 }
 
-# One swap, kept or taken back. Returns 1 where kept.
+# Worst hold slack at FF of the paths through a cell's outputs, in ps; empty where none.
+proc vt_hold_through {inst} {
+  global vt_fast
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+  if {![llength $pins]} {
+    return ""
+  }
+  set worst ""
+  foreach scene $vt_fast {
+    foreach end [find_timing_paths -scenes $scene -through $pins -path_delay min -group_path_count 1] {
+      set value [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# One swap, kept or taken back. Returns 1 where kept. A swap for setup must also leave every hold path
+# through the cell at the hold target or at what it had: sign-off reads some scan hops below the flow's
+# worst, so the worst hold slack alone does not protect them.
 proc vt_try {inst twin pin side why} {
   global vt_log vt_slow vt_fast
   set before_setup [vt_worst max $vt_slow]
   set before_hold [vt_worst min $vt_fast]
   set scenes [expr {$side eq "min" ? $vt_fast : $vt_slow}]
   set before_path [vt_end_slack $pin $side $scenes]
+  set before_through [vt_hold_through $inst]
   set master [[$inst getMaster] getName]
   replace_cell [$inst getName] $twin
   set after_setup [vt_worst max $vt_slow]
   set after_hold [vt_worst min $vt_fast]
   set after_path [vt_end_slack $pin $side $scenes]
+  set after_through [vt_hold_through $inst]
   set kept [expr {$after_setup >= $before_setup - 1e-3 && $after_hold >= $before_hold - 1e-3
     && $after_path > $before_path + 1e-3}]
+  if {$kept && $side eq "max" && $after_through ne "" && [info exists ::env(ECO_VT_HOLD)]
+    && $::env(ECO_VT_HOLD) ne "" && $after_through < min($before_through, $::env(ECO_VT_HOLD)) - 1e-3} {
+    set kept 0
+  }
   if {!$kept} {
     replace_cell [$inst getName] $master
   }

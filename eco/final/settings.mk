@@ -30,9 +30,5 @@ export ECO_SCAN_BUFFER = BUFx8_ASAP7_75t_R
 # A clock pin's own buffer put those port 0 segment registers a stage late, at 50 ps after the mean (run F5),
 # so it takes the leaf buffer's input.
 export ECO_CLOCK_FEED_UP = 1
-# Its port registers lie within release 1.0's offset already (37.9 ps in the own check on layout H8). Sped-up
-# leaves of the late DMA port 1 segment group (21 leaves) cost setup that the routed repair did not win back
-# (+4.0 ps in the flow, against +6.3 without them), so the port-register leaves keep their flavor here.
-export ECO_VT_OFFSET =
 ECO_INPUTS += eco/final/settings.mk
 endif
