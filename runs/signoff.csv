@@ -10,7 +10,7 @@ dtfe,core_area_um2,43543.1
 dtfe,die_area_um2,45416.8
 dtfe,excepted_endpoints,242
 dtfe,exceptions,16
-dtfe,hold_slack_ns,0.008728
+dtfe,hold_slack_ns,0.010236
 dtfe,max_delays_ns,0.847
 dtfe,period_ns,0.847
 dtfe,power_mw,126.797
@@ -30,11 +30,11 @@ dtfe_final,core_area_um2,43543.1
 dtfe_final,die_area_um2,45416.8
 dtfe_final,excepted_endpoints,242
 dtfe_final,exceptions,16
-dtfe_final,hold_slack_ns,0.00891
+dtfe_final,hold_slack_ns,0.009443
 dtfe_final,max_delays_ns,0.847
 dtfe_final,period_ns,0.847
 dtfe_final,power_mw,128.934
-dtfe_final,setup_slack_ns,0.00433
+dtfe_final,setup_slack_ns,0.008836
 dtfe_final,synth_cells,87788
 dtfe_final,timed_endpoints,89428
 dtfe_final,vector_cycles_per_lane_block,1.006
