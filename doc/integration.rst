@@ -21,22 +21,22 @@ Revisions
    * - base (``build/dtfe/views``)
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
-     - signed off (runs S5 and S6 in release 1.0; S7 on layout run H6)
+     - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off (run SF3 on layout run F6 in release 1.0; SF4 on layout run H8)
+     - signed off (run SF3 on layout run F6 in release 1.0; run RL2 on layout run H11 in release 1.1)
 
 Both revisions are signed off, and both are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
 encoding is approved, and the base if it is not: the base ends a descriptor that reaches a
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
-routing or power hookup. The final revision keeps less margin: in release 1.0, +4.6 ps of
-setup at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of
-42.4 ps allowed; on the layouts of main since (H6 and H8), +4.3 ps against +6.5 ps and 37.0 ps
-against 32.5 ps. The figures below are release 1.0's, from layout run F6 and its sign-off run
-SF3 for the final revision and from run R5 and its sign-off runs S5 and S6 for the base, except
-in the power section, which gives both. The views in ``build/`` are those of the layouts that
-``make`` builds, which are main's; release 1.0's come from its commit, dfddc4e.
+routing or power hookup. In release 1.0 the final revision kept less margin: +4.6 ps of setup
+at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps
+allowed. Release 1.1's layouts (run H11) keep +6.5 ps (base) and +8.8 ps (final revision) of
+setup in sign-off's slack check, and the base's port registers lie further from the mean clock
+arrival than in 1.0. The figures below are release 1.1's, from the views that ``make views``
+wrote from layout run H11 (the layouts of release run RL2), except where a row names release
+1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6).
 
 Pins
 ----
@@ -83,16 +83,17 @@ Clocks and resets
      - notes
    * - ``clk``
      - 847 ps
-     - 253 to 375 ps (base), 252 to 371 ps (final)
+     - 212 to 322 ps (base), 235 to 339 ps (final); 1.0: 253 to 375 and 252 to 371
      - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
    * - ``pclk``
      - 10 ns
-     - 50 to 61 ps (base), 76 to 90 ps (final)
+     - 49 to 60 ps (base), 75 to 91 ps (final); 1.0: 50 to 61 and 76 to 90
      - APB clock, asynchronous to ``clk``, scan clock of chain 8
 
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
-The port budgets count from the mean arrival at the registers, 319.4 ps on ``clk`` and
-72.8 ps on ``pclk`` at SS in the base, and 318.2 ps and 109.4 ps in the final revision, so a top
+The port budgets count from the mean arrival at the registers, 279.3 ps on ``clk`` and
+72.3 ps on ``pclk`` at SS in the base, and 304.0 ps and 109.3 ps in the final revision (the own
+port-clock check on H11; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
 
@@ -143,14 +144,14 @@ Power
 south over the whole die. The top connects to them from above, along their length.
 
 Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
-revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. The
-layouts of main since release 1.0 (base layout H6, sign-off run S7; final revision layout H8,
-sign-off run SF4) draw 126.8 mW and 128.9 mW, about 201 and 205 mA. The static drop with
-ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%) in
-release 1.0, and 6.56 mV (1.04%) on ``VDD`` in S7 and 6.57 mV (1.04%) in SF4. The specification's
-limit of 3% a rail (18.9 mV) is shared between the levels, since their drops add, so the top may
-spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS`` from its bumps to the block's pins. In
-both revisions the worst drop sits at a run-start bank along the south edge.
+revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. Release
+1.1's (layout run H11, release run RL2) draw 126.8 mW and 128.9 mW, about 201 and 205 mA. The
+static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on
+``VSS`` (0.92%) in release 1.0, and 6.56 mV (base) and 6.57 mV (final revision) on ``VDD``
+(1.04%) in RL2. The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
+since their drops add, so the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS``
+from its bumps to the block's pins. In both revisions the worst drop sits at a run-start bank
+along the south edge.
 
 That total is not one figure of one kind. The sign-off command counts each SRAM twice: once
 by the clock-pin energy of its Liberty view, charged on every clock edge of the workload, and
@@ -158,16 +159,16 @@ once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
 instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
-equal those of S6 and SF3), with the current of each part at 0.63 V:
+equal those of S6 and SF3, release 1.1 from run RL2), with the current of each part at 0.63 V:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - base, 1.0 (RL1)
-     - base, S7
+     - base, 1.1 (RL2)
      - final revision, 1.0 (RL1)
-     - final revision, SF4
+     - final revision, 1.1 (RL2)
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
      - 126.8 mW, 201 mA
@@ -207,7 +208,7 @@ equal those of S6 and SF3), with the current of each part at 0.63 V:
 Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
 not a characterised figure of a real memory, and the specification's figures are planning
 values. For the top's grid, take the block at the total that its drop was computed at (about
-201 mA for the base and 205 mA for the final revision in S7 and SF4), which holds both SRAM
+201 mA for the base and 205 mA for the final revision in RL2), which holds both SRAM
 parts and so
 errs high; where the top knows its memories' real figures, it can replace the two SRAM rows
 with them and keep the standard-cell row, which is the block's own.
@@ -228,15 +229,18 @@ model writer was seen to leave out three things:
   own derates, 1.05 on late and 0.95 on early times, which gives the block's derated
   arrival exactly, since every delay on those paths is derated alike.
 * The writer follows no cell arc that starts at an output pin, such as a full adder's carry
-  output into its sum output. Port paths through such a cell read up to 4.9 ps fast in the
-  base and 12.1 ps in the final revision (``dma0_req_valid``, setup, SS).
+  output into its sum output. On H11 port paths through such a cell read up to 4.3 ps fast in
+  the base and 11.2 ps in the final revision (``dma0_req_valid``, setup, SS; release 1.0: 4.9
+  and 12.1 ps).
 * At input ports with a large net capacitance the setup tables rise too little with the
-  input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in the base.
+  input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in release 1.0's base.
 
 Each constraint table is raised, column by column, to the block's own timing at its data
 slew where that is higher. The resets' arcs come from the block's one-period bound, which
 ignores clock latency, so they are raised at every clock slew. The model file lists every
-raised arc in a comment at its top.
+raised arc in a comment at its top: on H11, 26 arcs at SS in the base and 22 in the final
+revision, most of all the resets' (``rst_n`` up to 218.0 and 238.1 ps, ``presetn`` up to 51.2
+and 76.7 ps).
 
 The setup and hold arcs carry the block's derates already. A top that derates every cell
 delay must therefore leave the block's instance at a derate of 1.0, or it counts them
@@ -247,7 +251,7 @@ models with the block's own timing of the same database at that corner, and fail
 arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
 corrections, and points b and c test them elsewhere in the tables.
 
-.. list-table:: Model against the block, worst arc in ps (base run R5, final run F6)
+.. list-table:: Model against the block, worst arc in ps (views of layout run H11)
    :header-rows: 1
 
    * - corner
@@ -258,28 +262,28 @@ corrections, and points b and c test them elsewhere in the tables.
      - final, pessimistic
    * - SS
      - b (40 ps, 40 ps, 20 fF)
-     - +0.05
-     - 0.97
+     - +0.07
+     - 0.89
      - +0.04
-     - 0.99
+     - 0.85
    * - SS
      - c (80 ps, 10 ps, 40 fF)
+     - +0.05
+     - 0.96
      - +0.04
-     - 1.10
-     - +0.04
-     - 1.04
+     - 0.99
    * - FF
      - b
      - +0.04
-     - 0.56
+     - 0.50
      - +0.04
-     - 0.54
+     - 0.64
    * - FF
      - c
      - +0.04
-     - 0.60
+     - 0.53
      - +0.04
-     - 0.59
+     - 0.64
 
 Points give the clock slew, the data slew and the top's load. The model's output tables
 take the total net capacitance, which includes the block pin's own capacitance, so a load of
@@ -310,16 +314,20 @@ delay is a plain number relative to the clock at its pin. The budget counts from
 register whose arrival lies nearest the mean arrival of all registers, with that register's
 own early and late arrival, so an input's ``-max`` delay is the budget plus the late arrival
 and an output's ``-max`` delay is the budget less the early arrival. At SS in the base, the
-descriptor stream's 340 ps become 682.686 ps on inputs and 43.876 ps on outputs.
+descriptor stream's 340 ps become 642.191 ps on inputs and 83.620 ps on outputs (release 1.0:
+682.686 and 43.876 ps, from its later clock tree).
 
 Read in a session with nothing of the sign-off command, the files time every port within
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
-pessimism removal is off in both. With it on, the sign-off constraints' reference register
-shares the block's clock tree with the launching registers and earns up to 35.6 ps of
-credit at the outputs (SS, base; 16.4 ps in the final revision), which the plain numbers do
-not. The standalone files are that much more pessimistic at the outputs. At SS the base keeps
-4.9 ps of setup slack at its worst port, an input, under either file, and the final revision
-2.3 ps (``dma2_seg_ready``, an input), both in the router's extraction.
+pessimism removal is off in both (``make views`` on H11, as in release 1.0). With it on, the
+sign-off constraints' reference register shares the block's clock tree with the launching
+registers and earns up to 24.8 ps of credit at the outputs at SS in the base and 32.1 ps in the
+final revision (release 1.0: 35.6 and 16.4 ps), which the plain numbers do not. The standalone
+files are that much more pessimistic at the outputs. At SS, in the router's extraction, the
+base keeps 4.3 ps of setup slack at its worst port under the standalone file
+(``dma1_seg_ready``, an input), and the final revision 0.1 ps (``dma0_seg_data[25]``, an
+output, which the sign-off constraints' credit lifts). A top that times the final revision with
+the plain numbers has that little left on that output; release 1.0 kept 4.9 and 2.3 ps.
 
 SRAM macros
 -----------
@@ -390,17 +398,17 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 619.0
-     - 612.4
+     - 509.8
+     - 504.8
    * - into the block, hold
-     - -123.8
-     - -115.5
+     - -34.6
+     - -26.7
    * - out of the block, setup
-     - 153.0
-     - 163.1
+     - 212.8
+     - 224.0
    * - out of the block, hold
-     - 501.5
-     - 493.9
+     - 457.4
+     - 448.6
 
 .. list-table:: Final revision, SS, slack in ps
    :header-rows: 1
@@ -409,21 +417,27 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 606.1
-     - 599.0
+     - 533.0
+     - 522.4
    * - into the block, hold
-     - -97.1
-     - -88.2
+     - -52.8
+     - -40.3
    * - out of the block, setup
-     - 189.8
-     - 199.9
+     - 195.3
+     - 209.1
    * - out of the block, hold
-     - 403.1
-     - 395.2
+     - 391.8
+     - 380.7
 
-Both tables come from ``make integration`` on the views of runs R5 and F6. The hold miss into the block is the top's. Its registers are clocked at the root, about
-300 ps ahead of the block's registers, and a top must balance its tree to the block's
-insertion delay as said above. The two readings differ by 6 to 10 ps in both revisions. In the flat run the
+Both tables come from ``make integration`` on the views of layout run H11. On release 1.0's
+views (runs R5 and F6) the same example read the base's path into the block at 619.0 ps of
+setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 90 ps
+larger on H11 (175.3 against 85.2 ps at the smallest slews), and its earliest clock arrival
+41 ps earlier (211.7 against 253.1 ps); the rest of the difference lies in the input path's own
+delay, which was not traced further. The hold miss into the
+block is the top's. Its registers are clocked at the root, some 200 to 300 ps ahead of the
+block's registers, and a top must balance its tree to the block's insertion delay as said
+above. The two readings differ by 5 to 13 ps in both revisions. In the flat run the
 nets that cross the block's ports, ``clk`` among them, carry no parasitics, because the
 block's parasitics are read below its instance and those nets belong to the top there. The
 comparison is therefore indicative only. The per-arc check of the models is the one that

@@ -284,10 +284,59 @@ global and detailed routing.
      - 43,543
      - 104,268
      - h2_scan_order.rst
+   * - T3
+     - working tree before 61a4511
+     - 2
+     - swaps on H6 and H8, no new layout
+     - +7.4, +7.0
+     - 0
+     - +10.0, +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - 94,724; 104,268
+     - h9_flavor_swaps.rst
+   * - H9
+     - 144369a
+     - 2
+     - ECO after fill, GDS
+     - +7.3, +4.0
+     - 0
+     - +10.0, +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - 94,724; not counted
+     - h9_flavor_swaps.rst
+   * - H10
+     - working tree before b081598
+     - 2
+     - ECO after fill, GDS
+     - +7.4, +6.3
+     - 0
+     - +10.0, +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - 94,724; 104,268
+     - h9_flavor_swaps.rst
+   * - H11
+     - b081598
+     - 2
+     - ECO after fill, GDS
+     - +7.4, +7.0
+     - 0
+     - +10.0, +9.3 (FF)
+     - none
+     - 0
+     - 43,543
+     - 94,724; 104,268
+     - h9_flavor_swaps.rst
 
 Runs F1 to F6 are the final revision, in the base's outline, pins and macro places. Runs H1 to
-H8 are release 1.1's area recovery on both revisions, from release 1.0's placements; where a row
-gives two figures, the first is the base's.
+H8 are release 1.1's area recovery on both revisions, from release 1.0's placements, and T3 and
+H9 to H11 its threshold flavor swaps in the ECO stage; where a row gives two figures, the first is
+the base's.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -362,6 +411,18 @@ Sign-off runs (the whole command):
      - none
      - +4.3, +8.9
      - s7_sf4_signoff.rst
+   * - RL2
+     - H11 (commit 0e19416), base
+     - SIGNOFF PASS, 29 passed, release bars
+     - none
+     - +6.5, +10.2
+     - rl2_release.rst
+   * - RL2
+     - H11 (commit 0e19416), final revision
+     - SIGNOFF PASS, 30 passed, release bars
+     - none
+     - +8.8, +9.4
+     - rl2_release.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -419,8 +480,12 @@ SIGNOFF PASS under the release bars on both revisions, the own checks and the vi
 (``rl1_release.rst``).
 
 Release 1.1's work: runs H1 to H8 recovered the hold-repair area (``h1_hold_cells.rst``,
-``h2_scan_order.rst``), and sign-off runs S7 and SF4 signed the new layouts off
-(``s7_sf4_signoff.rst``); ``make release`` has not run on them.
+``h2_scan_order.rst``), sign-off runs S7 and SF4 signed those layouts off
+(``s7_sf4_signoff.rst``), and runs T3 and H9 to H11 took hold and setup back to release 1.0's
+margins with threshold flavor swaps (``h9_flavor_swaps.rst``, each with the sign-off command's
+slack check). Release 1.1: run RL2 ran ``make release`` from a clean checkout of commit 0e19416,
+with SIGNOFF PASS under the release bars on both revisions (29 and 30 checks), the own checks
+and the views (``rl2_release.rst``).
 
 Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``); run V2 wrote and
 checked both revisions' views from R5 and F6, with the integration example and the model and
