@@ -22,7 +22,8 @@ index may be shared by several parents.
 
 The flattening of a type is an ordered list of blocks (offset, length) in bytes. Offsets are
 48-bit two's complement values relative to the buffer origin. The packed byte position of a
-block is the sum of the lengths of all blocks before it. A block of length zero is dropped.
+block is the sum of the lengths of all blocks before it. A block of length zero is dropped,
+and its offset is not checked.
 
 For a node with child C of extent E, the blocks of one instance at base B are, in order:
 
@@ -92,6 +93,10 @@ written and no handle becomes valid.
      - 3
      - no free handle; the runs reach an allocated chunk or the end of the cache
 
+The kind, the spare bits and the per-block flag are checked on every node that the walker
+reads, a dense child included. The child and list fields of a dense node are never followed
+and are not checked.
+
 The ingest finds the header and beat-count faults and ends the commit with FORMAT without a
 walk. Every other fault is found during the walk, and the first one seen ends the commit.
 Errors found in the lanes or the coalescer stop the walker at once. The lanes and the
@@ -105,8 +110,9 @@ A child instance that adds no packed bytes is empty, and every instance of the s
 empty too, since the lengths of a node's blocks do not depend on its base. The walker
 therefore marks the node empty in a 512-bit flag array, which is cleared at each commit
 start, and skips every later instance of a node so marked, including the rest of the frame
-that pushed it. A type of two nested vectors of 2^24-1 instances over an empty child then
-commits in a few dozen cycles as a type with no runs.
+that pushed it. Entries of the skipped instances are not read, so they are not checked. A
+type of two nested vectors of 2^24-1 instances over an empty child then commits in a few
+dozen cycles as a type with no runs.
 
 The step limit bounds every walk. The walker counts one step for every group it issues,
 including a group of zero-length blocks, and for every push and pop below the root, and it
@@ -221,8 +227,11 @@ its size, a start plus subsize over its size, the per-block flag, a dimension en
 RANGE when the start offset, the byte step of the rows (size[inner] x E), the byte step of
 the planes or the base B + O leaves the signed 48-bit range, and for every base cause, such
 as a row of 2^24 bytes or more. The decoder makes these checks on every instance it decodes,
-before it looks for a subsize of 0. A subsize of 0 gives an instance with no blocks and no
-frames, and the base's empty-node rule marks the node empty.
+before it looks for a subsize of 0. When one instance has causes of both statuses, the commit
+may end with either.
+
+A subsize of 0 gives an instance with no blocks. Its frame is pushed, counted by the depth
+check and popped at once, and the base's empty-node rule marks the node empty.
 
 The subarray's own extent is read only where a parent multiplies by it, as for every node.
 A root subarray of a 2048 x 2048 double array (2^25 bytes, more than the field holds) with
@@ -238,12 +247,13 @@ the dimension reads, the decoder's products, the frame setup and the pushes of t
 frame and, for three dimensions, of the first plane. The nested-type bound (section Nested
 types) gains a term for it in the final revision:
 
-    G + P1 + 8*P8 + 24*PS + Q + M + R + C + 10*N + 40 cycles,
+    G + P1 + 8*P8 + 2*L + 24*PS + Q + M + R + C + 10*N + 40 cycles,
 
 where PS counts subarray decodes, a root subarray and every instance of a subarray child
-included. A decoded instance is not counted again in P1 or P8. A further plane of a
-three-dimensional subarray is a push of one cycle in P1, and the pop of every plane and of
-every decoded instance below the root counts in Q.
+included. A decoded instance is not counted again in P1 or P8, except that the indexed
+element that leads to it counts in P8. A further plane of a three-dimensional subarray is a
+push of one cycle in P1, and the pop of every plane and of every decoded instance below the
+root counts in Q.
 
 For example, a C-order subarray of dense doubles with sizes (2100, 900) and subsizes
 (2100, 100) is one rows frame, vector(2100, 100, 900). It folds to the single run
@@ -636,7 +646,7 @@ Nested types
 
 The throughput goals cover one-level types. For a nested type the walk takes at most
 
-    G + P1 + 8*P8 + Q + M + R + C + 10*N + 40 cycles,
+    G + P1 + 8*P8 + 2*L + Q + M + R + C + 10*N + 40 cycles,
 
 counted over the whole walk:
 
@@ -647,14 +657,19 @@ counted over the whole walk:
      - counts
      - cycles each
    * - G
-     - groups issued, including the one group of each dense struct member
+     - groups issued, including the one group of each dense struct member, plus one for each
+       piece beyond the first in a group
      - 1
    * - P1
      - pushes of a further instance of the child of a vector or contiguous frame (adders only)
      - 1
    * - P8
-     - every other push (child node read, walker multiplier and the push itself)
+     - every other push (child node read, walker multiplier and the push itself), and every
+       element of an indexed node over a child that is not dense, also one that pushes nothing
      - at most 8
+   * - L
+     - pushes of an indexed node (its first list read)
+     - at most 2
    * - Q
      - pops, with a pop of an instance that packed nothing back to a struct counted twice
      - 1
@@ -673,6 +688,9 @@ counted over the whole walk:
 
 The root's own setup and finish lie within the 40 cycles. An indexed list with per-block
 lengths adds its extra group cycles. A skipped empty instance costs nothing beyond N.
+
+A commit that ends with an error completes within the bound of its walk up to the fault. A
+FORMAT found by the ingest completes within 40 cycles of the last beat.
 
 The walker keeps each frame's setup when it pops back to it, so a further instance of a
 nested child pushes in one cycle, and a slow push takes 7 cycles.
