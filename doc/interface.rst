@@ -302,6 +302,8 @@ high, data zero) when any of these holds:
 * an invalidation of the handle reaches the port before the request has read its bank and
   resolved its run count.
 
+With no conflict an error segment is valid at most 5 cycles after the request is taken.
+
 Each port answers its own requests in the order it took them, error segments included.
 The ports are independent of each other, and no order holds between them. Every request
 taken is answered.
@@ -318,6 +320,9 @@ are conflicts:
 A port holds ``dmaP_req_ready`` low only while it cannot take another request. With
 ``dmaP_seg_ready`` high, one-segment runs and no conflict, it takes a request and gives a
 segment every cycle, so four ports reading four different banks give four segments a cycle.
+
+A port keeps ``dmaP_req_ready`` high while fewer than four of its requests are unanswered,
+and takes up to ten while its segments are held back.
 
 Shared resources
 ----------------
@@ -352,9 +357,10 @@ of order, in each case:
        run and never another type's runs. Segments of a run already read may still leave
        the port after the access completes, and they are correct.
    * - an invalidation meets a commit
-     - An invalidation of another handle goes ahead. The committing handle is not valid
-       until its completion, so an invalidation of it does nothing. A commit that reaches
-       the run writer while chunks are being freed waits for them.
+     - An invalidation of another handle goes ahead. The handle that the commit takes is not
+       valid until the completion, so an INVALIDATE of it that completes before then does
+       nothing. One whose access overlaps the completion may do nothing or invalidate the new
+       type. A commit that reaches the run writer while chunks are being freed waits for them.
    * - re-commit of a handle
      - After an invalidation completes, the next commit may take the same handle. Requests
        for it get error segments until that commit completes and its runs from then on,
@@ -421,10 +427,11 @@ An access completes with ``apb_slverr``, and changes nothing, when:
 A write to INVALIDATE completes once the handle's valid bit is clear. From then on every new
 request for the handle gets an error segment, and its chunks are free within a few cycles.
 A write for a handle that is not valid completes with OKAY and does nothing, so a repeated
-invalidation is harmless. STATUS bit 18 is 1 while a commit is placed in the cache, at
-least from its first run's write to its completion, and 0 while the engine is idle. The
-reset values of STATUS and ERRORS are those after a core reset, and of ID and CONFIG at any
-time.
+invalidation is harmless. STATUS bit 18 is 1 from the write of a commit's first run to its
+completion, and 0 at all other times, also while the descriptor's beats are received. A first
+run refused as FULL sets it as a written one does, and a commit with no runs sets it in the
+completion cycle only. The reset values of STATUS and ERRORS are those after a core reset,
+and of ID and CONFIG at any time.
 
 Resets
 ------
