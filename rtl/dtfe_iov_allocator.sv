@@ -27,7 +27,6 @@ module dtfe_iov_allocator
   logic       pending_free;
   logic [7:0] pending_first;
   logic [8:0] pending_end;
-  logic [8:0] pending_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -42,7 +41,6 @@ module dtfe_iov_allocator
       pending_free <= update_free;
       pending_first <= update_first;
       pending_end <= {1'b0, update_first} + update_count;
-      pending_count <= update_count;
     end
   end
 
@@ -55,14 +53,26 @@ module dtfe_iov_allocator
   always_ff @(posedge clk) begin
     if (reset) begin
       free_map <= '1;
-      free_chunks <= 9'(CHUNKS);
     end else if (pending) begin
       if (pending_free) begin
         free_map <= free_map | range;
-        free_chunks <= free_chunks + pending_count;
       end else begin
         free_map <= free_map & ~range;
-        free_chunks <= free_chunks - pending_count;
+      end
+    end
+  end
+
+  // FREE CHUNK COUNT
+  // Counted from the update request, at the same edge as the handle count, so that STATUS
+  // never shows a completion's new handle with its chunks still free.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_chunks <= 9'(CHUNKS);
+    end else if (update_valid) begin
+      if (update_free) begin
+        free_chunks <= free_chunks + update_count;
+      end else begin
+        free_chunks <= free_chunks - update_count;
       end
     end
   end
