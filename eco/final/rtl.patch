@@ -37,7 +37,7 @@ index db854c7..7b7da74 100644
    typedef struct packed {
      logic [7:0]  spare;             // [63:56] zero
 diff --git a/rtl/dtfe_walker.sv b/rtl/dtfe_walker.sv
-index 58b02d6..332d186 100644
+index 58b02d6..e7dfc2c 100644
 --- a/rtl/dtfe_walker.sv
 +++ b/rtl/dtfe_walker.sv
 @@ -83,7 +83,8 @@ module dtfe_walker
@@ -150,15 +150,21 @@ index 58b02d6..332d186 100644
      product_start = 1'b0;
      product_start_tag = PRODUCT_STRIDE;
      product_multiplicand = '0;
-@@ -654,10 +714,22 @@ module dtfe_walker
+@@ -654,10 +714,28 @@ module dtfe_walker
                chain_entry = head_node.child;
                state_next = BUILD_CHILD;
              end
-+            // A subarray goes to its decoder, which also takes the child read above.
++            // A subarray goes to its decoder, which also takes the child read above. One
++            // already marked empty is skipped like any empty node, without that read.
 +            if (head_node.kind == KIND_SUBARRAY && !head_node_bad) begin
-+              template_build_done = 1'b0;
-+              subarray_start = 1'b1;
-+              state_next = SUBARRAY;
++              if (empty[build_node]) begin
++                chain_read = 1'b0;
++                template_build_done = 1'b1;
++              end else begin
++                template_build_done = 1'b0;
++                subarray_start = 1'b1;
++                state_next = SUBARRAY;
++              end
 +            end
            end
          end
@@ -173,7 +179,7 @@ index 58b02d6..332d186 100644
        // GRANDCHILD EXTENT AND DENSE FLAG
        BUILD_CHILD: begin
          if (head_valid) begin
-@@ -1001,12 +1073,16 @@ module dtfe_walker
+@@ -1001,12 +1079,16 @@ module dtfe_walker
    assign build_start = request & (state_next == BUILD_NODE);
    assign root_read = start & (commit_status == STATUS_OK);
  
@@ -191,7 +197,7 @@ index 58b02d6..332d186 100644
      end else if (generate_issue) begin
        nb_read_entry = generate_entry[8:0] + {8'd0, generate_carry};
      end else begin
-@@ -1125,8 +1201,10 @@ module dtfe_walker
+@@ -1125,8 +1207,10 @@ module dtfe_walker
          template_node <= build_node;
          template_empty <= empty[build_node];
        end
@@ -203,7 +209,7 @@ index 58b02d6..332d186 100644
          template_node <= top.node;
          template_empty <= mark;
        end
-@@ -1186,6 +1264,69 @@ module dtfe_walker
+@@ -1186,6 +1270,69 @@ module dtfe_walker
        template_extent <= top.extent;
        template_step <= top.aux;
      end
