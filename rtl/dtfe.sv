@@ -205,6 +205,7 @@ module dtfe
   logic [7:0]         wr_row;
   run_t               wr_run;
   run_start_t         wr_start;
+  logic [7:0]         wr_fill;
   logic [BANKS-1:0]   bank_enable;
   logic [BANKS-1:0]   bank_write;
   logic [7:0]         bank_address [BANKS];
@@ -215,11 +216,8 @@ module dtfe
   logic [7:0]         lookup_handle [PORTS];
   logic [PORTS-1:0]   lookup_valid;
   logic [7:0]         lookup_first_chunk [PORTS];
-  logic [PORTS-1:0]   dir_request;
-  logic [7:0]         dir_handle [PORTS];
-  logic [PORTS-1:0]   dir_grant;
-  logic [PORTS-1:0]   dir_return;
-  directory_t         dir_data;
+  logic [7:0]         chunk_row [PORTS];
+  logic [PORTS-1:0]   chunk_free;
   logic               bcast_valid;
   logic [7:0]         bcast_handle;
   logic               bcast_invalidate;
@@ -254,6 +252,7 @@ module dtfe
     .wr_row             (wr_row),
     .wr_run             (wr_run),
     .wr_start           (wr_start),
+    .wr_fill            (wr_fill),
     .bank_enable        (bank_enable),
     .bank_write         (bank_write),
     .bank_address       (bank_address),
@@ -264,11 +263,8 @@ module dtfe
     .lookup_handle      (lookup_handle),
     .lookup_valid       (lookup_valid),
     .lookup_first_chunk (lookup_first_chunk),
-    .dir_request        (dir_request),
-    .dir_handle         (dir_handle),
-    .dir_grant          (dir_grant),
-    .dir_return         (dir_return),
-    .dir_data           (dir_data),
+    .chunk_row          (chunk_row),
+    .chunk_free         (chunk_free),
     .bcast_valid        (bcast_valid),
     .bcast_handle       (bcast_handle),
     .bcast_invalidate   (bcast_invalidate),
@@ -294,6 +290,7 @@ module dtfe
     .wr_row           (wr_row),
     .wr_run           (wr_run),
     .wr_start         (wr_start),
+    .wr_fill          (wr_fill),
     .bank_enable      (bank_enable),
     .bank_write       (bank_write),
     .bank_address     (bank_address),
@@ -374,11 +371,8 @@ module dtfe
       .lookup_handle      (lookup_handle[port]),
       .lookup_valid       (lookup_valid[port]),
       .lookup_first_chunk (lookup_first_chunk[port]),
-      .dir_request        (dir_request[port]),
-      .dir_handle         (dir_handle[port]),
-      .dir_grant          (dir_grant[port]),
-      .dir_return         (dir_return[port]),
-      .dir_data           (dir_data),
+      .chunk_row          (chunk_row[port]),
+      .chunk_free         (chunk_free[port]),
       .rd_request         (rd_request[port]),
       .rd_bank            (rd_bank[port]),
       .rd_row             (rd_row[port]),

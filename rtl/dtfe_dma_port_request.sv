@@ -18,9 +18,7 @@ module dtfe_dma_port_request (
   output logic        head_valid,
   output logic [7:0]  head_handle,
   output logic [10:0] head_run,
-  output logic        head_killed,
-  output logic        pin_valid,
-  output logic [7:0]  pin_handle
+  output logic        head_killed
 );
 
   // The queue has three entries because ready is a register. A request accepted while the
@@ -28,6 +26,8 @@ module dtfe_dma_port_request (
   localparam int DEPTH = 3;
 
   // PIN REGISTER
+  logic        pin_valid;
+  logic [7:0]  pin_handle;
   logic [10:0] pin_run;
 
   always_ff @(posedge clk) begin

@@ -9,7 +9,6 @@ module dtfe_dma_port_segment
   // OLDEST REQUEST NOT YET IN THE SEGMENT REGISTER
   input  logic       head_valid,
   input  logic       head_read,          // a bank read was issued for it
-  input  logic       head_pending,       // run count check not resolved
   input  logic       head_error,
   input  logic [7:0] head_handle,
   output logic       head_take,
@@ -48,7 +47,7 @@ module dtfe_dma_port_segment
   // Every select here comes from registers or seg_ready, and the bus feeds only data and valid.
   assign free = ~seg_valid | (seg_ready & seg_last);
   assign advance = seg_valid & seg_ready & ~seg_last;
-  assign head_loadable = free & head_valid & ~head_pending;
+  assign head_loadable = free & head_valid;
   assign without_data = head_loadable & ~head_read;
   assign from_fifo = head_loadable & head_read & ~fifo_empty;
   assign from_bus = head_loadable & head_read & fifo_empty;
@@ -58,11 +57,12 @@ module dtfe_dma_port_segment
   assign head_take = without_data | from_fifo | bus_take;
 
   // BUS PATH
+  // A run of count 0 fills an unused slot of a handle's last chunk.
   logic       bus_error;
   segment_t   bus_segment;
   logic       bus_single;
 
-  assign bus_error = head_error | (bus_start.owner != head_handle);
+  assign bus_error = head_error | (bus_start.owner != head_handle) | (bus_run.count == 24'd0);
   assign bus_single = bus_run.count[23:1] == 23'd0;
   assign bus_segment = bus_error ? '0 : {bus_start.position, bus_run.length, bus_run.base};
 
@@ -72,7 +72,8 @@ module dtfe_dma_port_segment
   segment_t   stored_segment;
   logic       stored_single;
 
-  assign stored_error = ~head_valid | ~head_read | head_error | (fifo_start.owner != head_handle);
+  assign stored_error = ~head_valid | ~head_read | head_error | (fifo_start.owner != head_handle)
+                      | (fifo_run.count == 24'd0);
   assign stored_single = fifo_run.count[23:1] == 23'd0;
   assign stored_segment = stored_error ? '0 : {fifo_start.position, fifo_run.length, fifo_run.base};
 

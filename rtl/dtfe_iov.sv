@@ -21,6 +21,7 @@ module dtfe_iov
   output logic [7:0]       wr_row,
   output run_t             wr_run,
   output run_start_t       wr_start,
+  output logic [7:0]       wr_fill,
 
   // BANK MACROS, CONTROLLED BY THE CROSSBAR
   input  logic [BANKS-1:0] bank_enable,
@@ -35,13 +36,8 @@ module dtfe_iov
   input  logic [7:0]       lookup_handle [PORTS],
   output logic [PORTS-1:0] lookup_valid,
   output logic [7:0]       lookup_first_chunk [PORTS],
-
-  // DIRECTORY
-  input  logic [PORTS-1:0] dir_request,
-  input  logic [7:0]       dir_handle [PORTS],
-  output logic [PORTS-1:0] dir_grant,
-  output logic [PORTS-1:0] dir_return,
-  output directory_t       dir_data,
+  input  logic [7:0]       chunk_row [PORTS],
+  output logic [PORTS-1:0] chunk_free,
 
   // HANDLE BROADCAST
   output logic             bcast_valid,
@@ -101,6 +97,7 @@ module dtfe_iov
     .wr_row             (wr_row),
     .wr_run             (wr_run),
     .wr_start           (wr_start),
+    .wr_fill            (wr_fill),
     .done_valid         (done_valid),
     .done_handle        (desc_done_handle),
     .done_status        (desc_done_status),
@@ -176,7 +173,9 @@ module dtfe_iov
     .span_current (span_current),
     .span_first   (span_first),
     .span_length  (span_length),
-    .free_chunks  (free_chunks)
+    .free_chunks  (free_chunks),
+    .lookup_chunk (chunk_row),
+    .lookup_free  (chunk_free)
   );
 
   // INVALIDATION
@@ -211,6 +210,9 @@ module dtfe_iov
   );
 
   // DIRECTORY
+  /* verilator lint_off UNUSEDSIGNAL */
+  directory_t dir_data;                   // spare bits unread
+  /* verilator lint_on UNUSEDSIGNAL */
   directory_t commit_entry;
   logic       directory_enable;
   logic       directory_write;
@@ -220,7 +222,6 @@ module dtfe_iov
   assign commit_entry = '{spare: 9'd0, run_count: commit_run_count, first_run: {commit_first_chunk, 3'b000}};
 
   dtfe_iov_directory u_directory_port (
-    .clk               (clk),
     .reset             (reset),
     .commit_write      (commit_write),
     .commit_handle     (commit_handle),
@@ -228,10 +229,6 @@ module dtfe_iov
     .invalidate_read   (invalidate_read),
     .invalidate_handle (invalidate_dir_handle),
     .invalidate_grant  (invalidate_grant),
-    .dir_request       (dir_request),
-    .dir_handle        (dir_handle),
-    .dir_grant         (dir_grant),
-    .dir_return        (dir_return),
     .macro_enable      (directory_enable),
     .macro_write       (directory_write),
     .macro_address     (directory_address),

@@ -15,7 +15,11 @@ module dtfe_iov_allocator
   output logic       span_current,
   output logic [7:0] span_first,
   output logic [8:0] span_length,          // chunks, 0 when the map is full
-  output logic [8:0] free_chunks
+  output logic [8:0] free_chunks,
+
+  // PORT CHUNK LOOKUPS
+  input  logic [7:0] lookup_chunk [PORTS],
+  output logic [PORTS-1:0] lookup_free
 );
 
   // Cycles from an update request until the tree output reflects it: the update register,
@@ -60,6 +64,10 @@ module dtfe_iov_allocator
         free_map <= free_map & ~range;
       end
     end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_lookup
+    assign lookup_free[port] = free_map[lookup_chunk[port]];
   end
 
   // FREE CHUNK COUNT

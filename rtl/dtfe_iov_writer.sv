@@ -25,6 +25,7 @@ module dtfe_iov_writer
   output logic [7:0]  wr_row,
   output run_t        wr_run,
   output run_start_t  wr_start,
+  output logic [7:0]  wr_fill,             // banks of wr_row that take an empty slot
 
   // COMPLETION
   output logic        done_valid,
@@ -114,12 +115,23 @@ module dtfe_iov_writer
     end
   end
 
+  // LAST CHUNK FILL
+  // The slots of the last chunk after the last run take a run of count 0 in the completion
+  // cycle, so that a request past the run count never reads a stale run of the same owner.
+  logic [2:0] fill_slot;
+  logic       fill;
+  logic [7:0] fill_banks;
+
+  assign fill_slot = item_index[2:0] + 3'(write);
+  assign fill = finish & (status == STATUS_OK) & (fill_slot != 3'd0);
+  assign fill_banks = fill ? ~((8'd1 << fill_slot) - 8'd1) : 8'd0;
+
   // WRITE REGISTER
   logic write_clk;
 
   dtfe_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (write | fill),
     .reset       (reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
@@ -128,8 +140,10 @@ module dtfe_iov_writer
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_valid <= 1'b0;
+      wr_fill <= 8'd0;
     end else begin
       wr_valid <= write;
+      wr_fill <= fill_banks;
     end
   end
 

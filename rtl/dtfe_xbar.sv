@@ -18,6 +18,7 @@ module dtfe_xbar
   input  logic [7:0]       wr_row,
   input  run_t             wr_run,
   input  run_start_t       wr_start,
+  input  logic [7:0]       wr_fill,
 
   // BANK MACROS
   output logic [BANKS-1:0] bank_enable,
@@ -54,6 +55,7 @@ module dtfe_xbar
       .wr_valid        (wr_valid),
       .wr_bank         (wr_bank),
       .wr_row          (wr_row),
+      .wr_fill         (wr_fill[bank]),
       .bank_enable     (bank_enable[bank]),
       .bank_write      (bank_write[bank]),
       .bank_address    (bank_address[bank]),
@@ -64,7 +66,7 @@ module dtfe_xbar
       .read_select     (read_select[bank])
     );
 
-    assign bank_write_run[bank] = wr_run;
+    assign bank_write_run[bank] = wr_fill[bank] ? '0 : wr_run;
     assign bank_write_start[bank] = wr_start;
   end
 

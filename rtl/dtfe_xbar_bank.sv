@@ -18,6 +18,7 @@ module dtfe_xbar_bank
   input  logic             wr_valid,
   input  logic [2:0]       wr_bank,
   input  logic [7:0]       wr_row,
+  input  logic             wr_fill,
 
   // MACRO CONTROLS
   output logic             bank_enable,
@@ -43,7 +44,7 @@ module dtfe_xbar_bank
     assign request[port] = rd_request[port] & (rd_bank[port] == BANK);
   end
 
-  assign write_hit = wr_valid & (wr_bank == BANK);
+  assign write_hit = (wr_valid & (wr_bank == BANK)) | wr_fill;
 
   // ROUND ROBIN AMONG THE PORTS
   // The port after the last one granted comes first. The writer overrides every read.
