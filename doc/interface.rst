@@ -299,36 +299,27 @@ high, data zero) when any of these holds:
 * the handle is not valid when the request is looked up;
 * the run index is at or past the handle's run count;
 * the run-start word's owner differs from the handle;
-* an invalidation of the handle reaches the port before the request has read its bank and
-  resolved its run count.
-
-With no conflict an error segment is valid at most 5 cycles after the request is taken.
+* an invalidation of the handle reaches the port before the request has read its bank.
 
 Each port answers its own requests in the order it took them, error segments included.
 The ports are independent of each other, and no order holds between them. Every request
 taken is answered.
 
-With no conflict the first segment is valid 5 cycles after the request is taken, for a
-miss of the port's cached directory entry as well as a hit. Two things add cycles, and both
-are conflicts:
-
-* A bank read that loses arbitration adds one cycle for each cycle it loses.
-* A directory miss that waits for the directory port adds one cycle for each cycle it waits
-  beyond the first. Four ports that miss at once, with no commit or invalidation on the
-  directory, see 5, 5, 6 and 7 cycles.
-
-A port holds ``dmaP_req_ready`` low only while it cannot take another request. With
-``dmaP_seg_ready`` high, one-segment runs and no conflict, it takes a request and gives a
-segment every cycle, so four ports reading four different banks give four segments a cycle.
+With no bank conflict the first segment is valid 5 cycles after the request is taken,
+whatever the handles of the port's earlier requests and whatever commits and invalidations
+do at the time, and an error segment at most 5 cycles after. A bank read that loses arbitration, to another port or to
+the run writer, adds one cycle for each cycle it loses. The handle directory is not read by
+the ports.
 
 A port keeps ``dmaP_req_ready`` high while fewer than four of its requests are unanswered,
-and takes up to ten while its segments are held back.
+and takes up to ten while its segments are held back. With ``dmaP_seg_ready`` high,
+one-segment runs and no bank conflict, it takes a request and gives a segment every cycle,
+so four ports reading four different banks give four segments a cycle.
 
 Shared resources
 ----------------
 
-Requests meet on a bank, on the directory port and on a handle. The outcome, or the freedom
-of order, in each case:
+Requests meet on a bank and on a handle. The outcome, or the freedom of order, in each case:
 
 .. list-table::
    :header-rows: 1
@@ -341,16 +332,13 @@ of order, in each case:
        ports is free, and each port keeps its own order.
    * - the run writer and a port on one bank in the same cycle
      - The writer wins and the port retries in the next cycle. Consecutive runs of a commit
-       go to consecutive banks.
+       go to consecutive banks, and in the completion cycle the fill of the last chunk
+       writes every bank after the last run's.
    * - a commit writes a bank that a port reads
      - A commit writes only free chunks, which no valid request reads. A request past its
        handle's run count may read a run being written, and gets an error segment either
-       way. A request never returns a run of another handle, because the owner is checked.
-   * - commit write, invalidation read and port misses on the directory port
-     - Fixed priority: the commit's write, then the invalidation's read, then misses in
-       round robin starting after the last port granted. A miss gets the entry as it stands
-       when read, and its data is correct in every case. Waiting only adds latency as
-       above.
+       way, because the chunk is still free. A request never returns a run of another
+       handle, because the owner is checked.
    * - an invalidation meets requests in flight for its handle
      - A request taken after the INVALIDATE access completes gets an error segment. A
        request taken before gets either its whole run or one error segment, never part of a
@@ -364,11 +352,13 @@ of order, in each case:
    * - re-commit of a handle
      - After an invalidation completes, the next commit may take the same handle. Requests
        for it get error segments until that commit completes and its runs from then on,
-       never the old type's runs, because every port dropped its cached entry at the
-       invalidation and again at the commit.
+       never the old type's runs, because the old chunks are free or hold the new owner's
+       runs and fills.
    * - STATUS or ERRORS read during a commit
      - The value is taken in the core when the access reaches it and may or may not include
-       a completion that happens during the access.
+       a completion that happens during the access. It includes the whole completion or
+       none of it: the new valid handle and its chunks, bit 18 and the commit counts change
+       at the same edge.
    * - APB access to a core register during a core reset
      - Completes with ``apb_slverr`` (see Resets). ID and CONFIG are not affected.
 

@@ -418,7 +418,7 @@ Units
 -----
 
 The descriptor path is ingest, node buffer, walker, lanes, coalescer and run writer. One
-descriptor is held at a time. The DMA path is port, directory lookup, crossbar, bank and
+descriptor is held at a time. The DMA path is port, handle lookup, crossbar, bank and
 back through the crossbar's read bus to the port.
 
 Ingest
@@ -509,25 +509,26 @@ The IOV cache (``u_iov``) contains these parts:
   5 cycles after a change. Allocation and freeing share one update port, allocation first.
 * The handle table holds 256 valid bits and 256 first chunks in flops. The four ports read
   them directly, and a two-level search of 16 gives the lowest handle that is not valid.
-* The directory macro (256x32) holds each handle's first run and run count. It has one
-  port, shared in this priority: the commit's directory write, then an invalidation's read,
-  then port misses in round robin starting after the last port granted.
+* The directory macro (256x32) holds each handle's first run and run count. Its one port
+  serves the commit's directory write and, when no write needs it, an invalidation's read.
+  The DMA ports never read it.
 * The invalidator and the core registers (INVALIDATE, STATUS, ERRORS) sit at the core end
   of the APB crossing.
 
 At the finish marker the run writer completes the commit. On OK, in the completion cycle,
 the directory entry is written, the handle's first chunk and valid bit are set, ceil(runs/8)
 chunks are marked allocated, the handle is broadcast to the ports, and ``desc_done_valid``
-pulses with the handle and status. On an error nothing more is written and
+pulses with the handle and status. In the same cycle the run writer fills every slot of the
+last chunk after the last run with a run of count 0 and the handle as owner, so every slot of
+an allocated chunk holds its owner's run or such a fill. On an error nothing more is written and
 ``desc_done_handle`` is 0. A type with no runs commits with run count 0 and takes no
 chunk, even when the cache is full.
 
 Handles are chosen by the engine, so a handle is never committed twice while valid.
 
 An invalidation through the APB checks the handle's valid bit, clears it and broadcasts the
-handle to the ports, which drop a matching cached entry and turn every accepted request for
-that handle that has not yet read its bank and resolved its run count into an error
-segment. Four cycles later, when every bank read issued before the broadcast has left the
+handle to the ports, which turn every accepted request for that handle that has not yet read
+its bank into an error segment. Four cycles later, when every bank read issued before the broadcast has left the
 banks, the directory entry is read and the handle's chunks are freed. An invalidation of a
 handle that is not valid does nothing. The APB access completes once the valid bit is
 clear, and a commit that reaches the run writer while chunks are still being freed waits for
@@ -554,14 +555,17 @@ answers with the run's blocks as segments (address, length, packed byte position
 cycle, with ``seg_last`` on the last. Segment i of a run has address base + i*stride, the
 run's length, and position + i*length. An invalid handle, a run index at or past the
 handle's run count, a run-start owner that differs from the handle, or an invalidation of
-the handle before the bank read and the count check gives one segment with ``seg_error`` and
-``seg_last`` and zero data. Each port answers its requests in order.
+the handle before the bank read gives one segment with ``seg_error`` and ``seg_last`` and
+zero data. Each port answers its requests in order.
 
 Each port (``u_dma_port[p]``) takes a request into its pin register and a queue of three.
-The head of the queue reads the handle's valid bit and first chunk from flops and checks the
-run index against the port's one cached directory entry. On a miss it asks for the directory
-port, and the bank read goes ahead while the count check waits for the directory. The index
-register holds the absolute run index and asks the crossbar for the bank. Each port keeps a
+The head of the queue reads the handle's valid bit and first chunk from flops and forms the
+absolute row. The index register asks the crossbar for the bank, and as the request leaves
+it, reads the chunk's bit in the allocator's free map. The run count itself is never read. A
+run at or past it lies in a free chunk, in a chunk of another handle, whose run-start owner
+differs, or in a slot of the handle's last chunk that holds a fill of count 0. So the port
+gives an error segment when the chunk is free, the owner differs or the count is 0, and
+every check is made on flops or on the bank data that the request reads anyway. Each port keeps a
 run FIFO of 5 entries, one for every read in flight, and issues a bank read only with a free
 entry. The segment register loads a run from the read bus, bypassing the FIFO when it is
 empty, or from the FIFO, and expands it into segments.
@@ -733,7 +737,8 @@ G = 100 * ceil(50/6) = 900, one slow push, 99 fast pushes and 100 pops, so at mo
 DMA latency
 ~~~~~~~~~~~
 
-Counted in ``clk`` edges from the edge that accepts the request (edge 0), with no conflict:
+Counted in ``clk`` edges from the edge that accepts the request (edge 0), with no bank
+conflict:
 
 .. list-table::
    :header-rows: 1
@@ -743,10 +748,9 @@ Counted in ``clk`` edges from the edge that accepts the request (edge 0), with n
    * - 0
      - pin register
    * - 1
-     - queue head: valid bit and first chunk from flops, cached entry compared, directory
-       asked on a miss, absolute index formed
+     - queue head: valid bit and first chunk from flops, absolute row formed
    * - 2
-     - index register: bank request, arbitration, macro address and enable
+     - index register: bank request, arbitration, macro address and enable, chunk free bit
    * - 3
      - macro read data
    * - 4
@@ -754,13 +758,13 @@ Counted in ``clk`` edges from the edge that accepts the request (edge 0), with n
    * - 5
      - segment register: ``seg_valid`` with the first segment
 
-The first segment is valid 5 cycles after acceptance for a hit or a miss of the cached
-entry, because the run count is checked against the directory while the bank is read. A
-miss granted the directory port in its first cycle resolves a cycle early, and each cycle
-it waits beyond the first delays its first segment by one. Four ports that miss at once
-therefore see 5, 5, 6 and 7 cycles. A bank read that loses arbitration delays the
-first segment by one cycle for every cycle lost. Waits for the directory port and lost
-arbitration are conflicts.
+The first segment is valid 5 cycles after acceptance whatever the handles of earlier
+requests were and whatever commits and invalidations do, because no check waits for a
+shared resource other than the bank. An error segment is valid at most 5 cycles after
+acceptance, and 4 when the handle is found not valid at the queue head. A bank read that loses arbitration,
+to another port or to the run writer, delays the first segment by one cycle for every cycle
+lost. This keeps the DMA engines' queues within the 7 cycles that the requirements allow
+without bank conflict.
 
 With ``seg_ready`` held high, a port that requests one-segment runs from a bank of its own
 takes a request and returns a segment every cycle, so four ports on four banks give four
