@@ -378,74 +378,123 @@ cases. Runs of the flow are named by their record.
 Surviving mutants
 -----------------
 
-The mutant check of bench run B3 left four survivors. A later bench (run S3) catches the DMA
-port's fifth tag entry, through a check of repeated directory misses, and the bank-5
-round-robin pointer of the second draw (``--seed 2``), through a fairness check on all eight
-banks. Both draws then pass: 28 of 30 and 19 of 20 (seed 1), 26 of 30 and 16 of 20 (seed 2).
-These survivors remain, traced by hand to a change that no port shows, or that only moves a
-wait the specification leaves open:
+The mutant check runs in ``make bench`` on each revision. Bench run B7 (base) and bench run
+B7 (final revision) are its runs at commit 475f08e, with the first draw and with the second
+(``--seed 2``). Mutant numbers below are those of the draw's own table.
 
-* the reset term of one lane stage's clock gate: every synchronized reset is at least two
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - draw
+     - all modules
+     - control logic
+     - survivors
+   * - B7 (base)
+     - first
+     - 28 of 30
+     - 17 of 20
+     - 13, 30, 91, 107, 110
+   * - B7 (base)
+     - second
+     - 27 of 30
+     - 19 of 20
+     - 4, 8, 24, 93
+   * - B7 (final revision)
+     - first
+     - 28 of 30
+     - 18 of 20
+     - 13, 31, 91, 109
+   * - B7 (final revision)
+     - second
+     - 27 of 30
+     - 18 of 20
+     - 4, 9, 25, 93, 109
+
+The final revision's numbers differ from the base's because its patch adds expressions.
+Survivors are matched across revisions by place and change.
+
+Traced survivors
+~~~~~~~~~~~~~~~~
+
+We traced these by hand to a change that no port shows, or that only moves a wait the
+specification leaves open:
+
+* the reset term of one lane stage's clock gate (13): every synchronized reset is at least two
   edges long and the stage clears in the first of them;
-* the run macros' enable during the first reset edge: one word may be written to a free chunk,
-  which the next commit rewrites or which only error segments can reach;
-* the invalidator's exit after a handle with no runs, when a commit allocates in the same
-  cycle: the next commit or invalidation starts one cycle later;
-* the walker multiplier's reset value (seed 2): one stray product-done pulse two cycles after
-  reset, while the walker is idle;
-* the allocator's settle bit (seed 2): seen only when a commit reaches the run writer within a
-  few cycles of a free, and the interface lets such a commit count the freed space or not.
+* the run macros' enable during the first reset edge (30, 31 in the final revision): one word
+  may be written to a free chunk, which the next commit rewrites or which only error segments
+  can reach;
+* the invalidator's exit after a handle with no runs, when a commit allocates in the same cycle
+  (91): the next commit or invalidation starts one cycle later;
+* the walker multiplier's reset value (4 of the second draw): one stray product-done pulse two
+  cycles after reset, while the walker is idle;
+* the allocator's settle bit (24 of the base's second draw, 25 of the final revision's): seen
+  only when a commit reaches the run writer within a few cycles of a free, and the interface
+  lets such a commit count the freed space or not;
+* bit 4 of the run writer's capacity (8 of the base's second draw, 9 of the final revision's):
+  the flipped capacity differs from the true one only by 0 or 16, and in a script that
+  enumerated every span length from 0 to 256 chunks its "no capacity left" test fired at the
+  same write. That is a short enumeration, not a proof;
+* the struct test of the walker's node build where it feeds only the chained entry address (109
+  of the final revision's second draw): that address reaches the node buffer only while a
+  chained read is asked for, which a struct never asks. This rests on reading the RTL.
 
-A fragmentation run (``+test=fragment``) fills the cache, frees every other type, refills
-against the bench's own free-span model and sweeps a one-chunk hole across every chunk. It
-catches the allocator's span tree node of the second draw, which then reads 27 of 30 and 16 of
-20. Bit 4 of the run writer's capacity survives it: the flipped capacity differs from the true
-one only by 0 or 16, and in a script that enumerated every span length from 0 to 256 chunks its
-"no capacity left" test fired at the same write, so no port shows it. That is a short
-enumeration, not a proof.
+The walker's group flag (107, and 109 of the final revision's first draw) is held at 0 where a
+dense struct member issues its block (``group_productive`` in ``dtfe_walker``). The flag is
+read only through ``pop_productive``, and that only in a cycle that pops, where it marks the
+node empty, sets the parent's productive bit and starts the parent's next read. A dense member
+never pops in the cycle of its group. The same cycle sets the frame's own productive bit, which
+the mutant leaves alone, so every later pop of the frame sees the same value and no status, run
+or cycle count changes. No test can separate the two. This rests on reading the RTL, not on a
+proof.
 
-Four control survivors of the second draw (numbers 97, 105, 107 and 108 in its table) were
-left from that run. We traced each to the ports, and three now fail a bench run:
+The node buffer's access term held at 1 (110) enables the four macros in every cycle outside
+test mode. Two things change:
 
-* the invalidate flag of the port broadcast held at 0 (97). Requests stalled before an
-  invalidation are then not turned into error segments. The S3 case re-committed the handle
-  with four runs, fewer than the stalled requests reached, so they read old runs of the same
-  owner, which the interface allows. ``+test=review`` now repeats the case with a 16-run type,
-  and the stalled requests then return the new type's runs.
-* the struct test of the walker's node build held at 0 (107). A struct then reads the entry
-  named by its child field as a node, although a struct ignores that field, and fails with
-  FORMAT when the entry is a member. The type case ``struct_with_an_unused_child_field``, whose
-  child field names its second member, must commit with OK in ``+test=cases2`` and
-  ``+test=timing``.
-* the directory fill condition of port 1's cached handle held at 1 (108). The handle then
-  follows every directory read of the port, including one that returns in the completion cycle
-  of the handle it reads and is dropped. The port keeps the new handle with the count of its
-  previous entry and answers runs past that count, but within the new one, with error segments.
-  ``+test=review`` now has every port ask once for a valid handle and seven times for the
-  handle a commit is about to take, with the completion shifted over eight cycles.
+* In cycles with no read or write, the macros read the row of the walker's idle address. The
+  walker takes node buffer data only while its read queue is valid, and the queue takes the
+  macro output only in the cycle after a read that the walker asked for, when both designs give
+  the same data.
+* In the first edge of a core reset, a write that the ingest had already registered is carried
+  out, into a row of the interrupted commit. The next commit writes its own rows before its
+  walk starts, and a row past its beats holds older data in any case, which the walker never
+  uses.
 
-The fourth, the returning-entry hit in the queue head's count check of port 2 (105), survives.
-It matters only for a request whose directory entry returns in the cycle it leaves the head.
-Its count is then resolved one cycle later, in the index register, from the entry that the
-cache took at that edge, so the outcome is the same. Only a request past its run count
-behaves differently: it asks for its bank before its error is known, and its read can take the
-bank from another port for one cycle. The unmodified design does the same for a past-count
-miss that resolves in the index register. In a directed run of 64 request patterns, outside
-the bench, the mutant changed port 2's own output in none and in three moved one of port 3's
-segments by a cycle, which the unmodified design also does when the same request resolves in
-the index register. The interface does not say whether a request past its count reads its
-bank, and a lost arbitration is a conflict, so no port check can separate the two. This rests
-on that trace and run, not on a proof.
+The bench's reset runs, which reset in mid-commit, pass with this mutant. The trace rests on
+reading the RTL and on those runs, not on a proof.
 
-With these tests the mutant check gives 28 of 30 and 19 of 20 on the first draw (survivors 13,
-30 and 91, the first three above) and 27 of 30 and 19 of 20 on the second (survivors 4, 8, 23
-and 105).
+The fill condition of the run writer with its status test held at 1 (93 of the second draw on
+both revisions) also fills the last chunk after a failed commit. Those slots lie in chunks that
+the failed commit leaves free, where a request gets an error segment from the free bit, and the
+next commit that takes the chunk writes them again. The extra writes take banks from the ports
+for one cycle, which is a bank conflict. This rests on reading the RTL only.
 
-On the final revision's patched RTL (bench run B6) the first draw gives 28 of 30 and 19 of 20
-(survivors 13, 31 and 91) and the second 27 of 30 and 18 of 20 (survivors 4, 9, 24, 107 and
-110). All five mutants drawn in the subarray decoder were caught. The numbers differ from the
-base's because the patch adds expressions, and 13, 31, 91, 4, 9, 24 and 107 are the survivors
-traced above, matched by place and change. Survivor 110 is new: the struct test of the
-walker's node build held at 0 where it feeds only the chained entry address. That address
-reaches the node buffer only while a chained read is asked for, which a struct never asks, so
-no port shows the change. This rests on reading the RTL, not on a proof.
+Survivors answered by tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These bench checks were added for survivors that a port could show, and stay in the bench:
+
+* The bank-5 round-robin pointer is caught by a fairness check on all eight banks.
+* The allocator's span tree node is caught by the fragmentation run (``+test=fragment``). It
+  fills the cache, frees every other type, refills against the bench's own free-span model
+  and sweeps a one-chunk hole across every chunk.
+* The invalidate flag of the port broadcast held at 0 turns no stalled request into an error
+  segment. ``+test=review`` invalidates a handle under stalled requests and commits it again
+  with a 16-run type, so the stalled requests would return the new type's runs.
+* The struct test of the walker's node build held at 0 makes a struct read the entry named
+  by its child field as a node, although a struct ignores that field. The type case
+  ``struct_with_an_unused_child_field``, whose child field names its second member, must
+  commit with OK in ``+test=cases2`` and ``+test=timing``.
+* The entry test of the walker's read after a pop held at 1 (108 of the second draw) lets a
+  struct read its next member from past the entry count and walk on with whatever the row
+  holds. The type case ``member_list_past_the_entries_after_a_pop`` ends its member list
+  with a member over a vector of bytes, so the pop asks for that entry, and
+  ``+test=errors`` expects FORMAT. The mutant commits it with OK. Without this case the base's
+  second draw read 18 of 20.
+
+Two traces of earlier draws concerned the directory entry that each DMA port cached (the
+directory fill condition of a port's cached handle, and the returning-entry hit in the queue
+head's count check). The ports no longer read the directory, so both are gone. The check in
+``+test=review`` that every port asks once for a valid handle and seven times for the handle
+that a commit is about to take, with the completion shifted over eight cycles, stays.
