@@ -10,10 +10,17 @@
 # on layouts H6 and H8 the buffers of the input paths under 11 ps were RVT, the slowest, already.
 #
 # Setup (ECO_VT_SETUP, ps): on the worst path at the slow corner, cells of a slower flavor, and the clock
-# buffer that only its launching end passes, take the fastest flavor, one at a time.
+# buffer that only its launching end passes, take the fastest flavor, one at a time. An endpoint whose path
+# gains from no swap is set aside and the next worst taken, so that one path that no flavor mends does not
+# leave the others under the target. Where a revision sets ECO_VT_SETUP_INPUTS, paths from input ports aim at
+# that instead, since the port budgets count from the registers' mean clock arrival, which sign-off may read
+# later than the router's extraction does.
 #
 # A swap stays only where, after it, neither the worst setup nor the worst hold slack of any scene is lower
-# than before it, and the path it was made for is better.
+# than before it, and the path it was made for is better. A setup swap must also leave the hold paths
+# through its cell at the hold target or at what they had, and a hold swap of a flop the setup paths into
+# its data pin at the setup target or at what they had, since the worst slack of the design does not see
+# a path that still has some.
 #
 # Port registers (ECO_VT_OFFSET, ps): the port budgets count from the registers' mean clock arrival, so a
 # leaf whose port registers come later than that after the mean, on the filled layout at SS in the functional
@@ -73,6 +80,17 @@ proc vt_end_slack {pin side scenes} {
   return $worst
 }
 
+# The highest setup target that a revision sets, for the setup guard of hold swaps.
+proc vt_setup_target {} {
+  set target 0
+  foreach name {ECO_VT_SETUP ECO_VT_SETUP_INPUTS} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      set target [expr {max($target, $::env($name))}]
+    }
+  }
+  return $target
+}
+
 proc vt_scenes {corner} {
   set names {}
   foreach scene [sta::scenes] {
@@ -117,6 +135,11 @@ proc vt_try {inst twin pin side why} {
   set scenes [expr {$side eq "min" ? $vt_fast : $vt_slow}]
   set before_path [vt_end_slack $pin $side $scenes]
   set before_through [vt_hold_through $inst]
+  set data_pin ""
+  if {$side eq "min" && [$inst findITerm D] ne "NULL"} {
+    set data_pin "[$inst getName]/D"
+    set before_data [vt_end_slack $data_pin max $vt_slow]
+  }
   set master [[$inst getMaster] getName]
   replace_cell [$inst getName] $twin
   set after_setup [vt_worst max $vt_slow]
@@ -128,6 +151,12 @@ proc vt_try {inst twin pin side why} {
   if {$kept && $side eq "max" && $after_through ne "" && [info exists ::env(ECO_VT_HOLD)]
     && $::env(ECO_VT_HOLD) ne "" && $after_through < min($before_through, $::env(ECO_VT_HOLD)) - 1e-3} {
     set kept 0
+  }
+  if {$kept && $data_pin ne "" && $before_data ne ""} {
+    set after_data [vt_end_slack $data_pin max $vt_slow]
+    if {$after_data < min($before_data, [vt_setup_target]) - 1e-3} {
+      set kept 0
+    }
   }
   if {!$kept} {
     replace_cell [$inst getName] $master
@@ -246,16 +275,25 @@ proc vt_slack_swaps {} {
 }
 
   # SETUP
-  # The worst endpoint at SS, over and over, until it meets the target or none of its cells can be swapped to
-  # its good, since the worst slack can then rise no further.
+  # The worst endpoint at SS that is not set aside, over and over, until every endpoint meets the target or
+  # is set aside.
   if {[info exists ::env(ECO_VT_SETUP)] && $::env(ECO_VT_SETUP) ne ""} {
-    for {set round 0} {$round < 50} {incr round} {
+    set target $::env(ECO_VT_SETUP)
+    set input_target $target
+    if {[info exists ::env(ECO_VT_SETUP_INPUTS)] && $::env(ECO_VT_SETUP_INPUTS) ne ""} {
+      set input_target $::env(ECO_VT_SETUP_INPUTS)
+    }
+    set aside {}
+    for {set round 0} {$round < 600} {incr round} {
       set worst ""
       foreach scene $vt_slow {
-        foreach end [find_timing_paths -scenes $scene -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-          -slack_max $::env(ECO_VT_SETUP)] {
+        foreach end [find_timing_paths -scenes $scene -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max [expr {max($target, $input_target)}]] {
           set name [get_full_name [get_property $end endpoint]]
+          if {$name in $aside} continue
           set value [sta::time_sta_ui [$end slack]]
+          set from_input [get_property [get_property $end startpoint] is_port]
+          if {$value >= ($from_input ? $input_target : $target)} continue
           if {$worst eq "" || $value < [lindex $worst 0]} {
             set worst [list $value $name $end]
           }
@@ -301,7 +339,7 @@ proc vt_slack_swaps {} {
         }
       }
       if {!$gained} {
-        break
+        lappend aside $pin
       }
     }
   }
