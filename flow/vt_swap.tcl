@@ -22,6 +22,10 @@
 # its data pin at the setup target or at what they had, since the worst slack of the design does not see
 # a path that still has some.
 #
+# Where a revision sets ECO_VT_SKEW_ROOM (ps), a path from an input port that no swap on it mends may still
+# take a later capture clock: the leaf buffer of its register takes the next slower flavor, if every port
+# register on that leaf came at least that far inside the offset bound on the filled layout.
+#
 # Port registers (ECO_VT_OFFSET, ps): the port budgets count from the registers' mean clock arrival, so a
 # leaf whose port registers come later than that after the mean, on the filled layout at SS in the functional
 # mode, takes the fastest flavor, and one whose registers come that much before it a slower one. These swaps
@@ -174,12 +178,13 @@ set vt_log [open $reports/eco_vt_swaps.txt w]
 puts $vt_log "swap\tfor\tcell\tfrom\tto\tpath_before\tpath_after\tsetup_before\tsetup_after\thold_before\thold_after"
 set vt_block [ord::get_db_block]
 set vt_swapped {}
+set vt_leaf_room [dict create]
 
 # PORT REGISTERS
 # From the own check's listing of the filled layout: each port register's leaf, the tree cell that drives
 # its clock pin, with the mean offset of its port registers past the bound.
 proc vt_offset_swaps {listing} {
-  global vt_log vt_block vt_swapped
+  global vt_log vt_block vt_swapped vt_leaf_room
   if {![info exists ::env(ECO_VT_OFFSET)] || $::env(ECO_VT_OFFSET) eq ""} {
     return
   }
@@ -192,6 +197,7 @@ proc vt_offset_swaps {listing} {
       set table [expr {$clock eq "clk"}]
       continue
     }
+    regexp {^clk +worst offset .* bound ([0-9.]+) ps} $line -> offset_bound
     if {[string trim $line] eq ""} {
       set table 0
     }
@@ -210,8 +216,11 @@ proc vt_offset_swaps {listing} {
     dict lappend leaves [[$driver getInst] getName] $offset
   }
   close $file
-  if {!$rows} {
-    error "vt_swap: no port register of clk in $listing"
+  if {!$rows || ![info exists offset_bound]} {
+    error "vt_swap: no port register of clk, or no bound, in $listing"
+  }
+  dict for {name offsets} $leaves {
+    dict set vt_leaf_room $name [expr {$offset_bound - [tcl::mathfunc::max {*}$offsets]}]
   }
   set bound $::env(ECO_VT_OFFSET)
   dict for {name offsets} $leaves {
@@ -338,11 +347,47 @@ proc vt_slack_swaps {} {
           break
         }
       }
+      if {!$gained && [get_property $start is_port]} {
+        set gained [vt_skew_swap $pin]
+      }
       if {!$gained} {
         lappend aside $pin
       }
     }
   }
+}
+
+# The leaf buffer of a register at the end of an input path, one flavor slower, where the leaf has room.
+proc vt_skew_swap {pin} {
+  global vt_block vt_swapped vt_leaf_room
+  if {![info exists ::env(ECO_VT_SKEW_ROOM)] || $::env(ECO_VT_SKEW_ROOM) eq ""} {
+    return 0
+  }
+  set inst [$vt_block findInst [file dirname $pin]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set leaf [$driver getInst]
+  set name [$leaf getName]
+  if {$name in $vt_swapped || ![dict exists $vt_leaf_room $name]
+    || [dict get $vt_leaf_room $name] < $::env(ECO_VT_SKEW_ROOM)} {
+    return 0
+  }
+  set master [[$leaf getMaster] getName]
+  set slower [dict get {SL L L R R ""} [vt_flavor $master]]
+  if {$slower eq ""} {
+    return 0
+  }
+  set twin [vt_twin $master $slower]
+  if {$twin eq "" || ![vt_try $leaf $twin $pin max skew]} {
+    return 0
+  }
+  lappend vt_swapped $name
+  return 1
 }
 
 proc vt_done {} {
