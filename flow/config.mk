@@ -91,11 +91,11 @@ export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
 export ECO_VT_HOLD = 11
 export ECO_VT_SETUP = 7
 # Before that repair, the leaves whose port registers come more than ECO_VT_OFFSET ps after the mean clock
-# arrival can take the fastest flavor, and the repair then mends the paths that this costs. No revision
-# sets it (run H9). In the base, three DMA segment leaves as SLVT took the worst port register from 33.8 to
-# 22.1 ps after the mean at SS (33.4 to 28.8 ps at FF), but sign-off then read the inputs into those
-# registers (dma1_seg_ready, dma2_seg_ready) at +3.3 ps of setup, under release 1.0's +5.0, where the flow
-# read +7.3. In the final revision 21 leaves of the DMA port 1 segment group took the flow's setup to +4.0 ps.
+# arrival can take the fastest flavor, and the repair then mends the paths that this costs. The base leaves
+# it empty (run H9), and the final revision sets its own. In the base, three DMA segment leaves as SLVT took
+# the worst port register from 33.8 to 22.1 ps after the mean at SS (33.4 to 28.8 ps at FF), but sign-off
+# then read the inputs into those registers (dma1_seg_ready, dma2_seg_ready) at +3.3 ps of setup, under
+# release 1.0's +5.0, where the flow read +7.3.
 export ECO_VT_OFFSET =
 
 # FILL

@@ -30,5 +30,17 @@ export ECO_SCAN_BUFFER = BUFx8_ASAP7_75t_R
 # A clock pin's own buffer put those port 0 segment registers a stage late, at 50 ps after the mean (run F5),
 # so it takes the leaf buffer's input.
 export ECO_CLOCK_FEED_UP = 1
+# Run H12 put three leaves of DMA port 0's segment registers 44 to 45 ps after the mean clock arrival in the
+# own check at SS, against 42.4 ps, so leaves over 40 ps take the fastest flavor ahead of the routed repair.
+export ECO_VT_OFFSET = 40
+# Sign-off read H12's DMA segment inputs (dma1_seg_ready, dma2_seg_ready) at -12.9 ps where the flow read
+# -4.5 ps: its mean clock arrival, from which the port budgets count, came 10 ps later (322.7 against 312.4 ps
+# at SS). So the routed repair takes any gain in up to four rounds, paths from input ports aim at 15 ps in
+# the flavor swaps, and one that no swap on it mends takes a later capture leaf where all of that leaf's port
+# registers were 12 ps or more inside the bound (trials E1 to E9 of run H12).
+export ECO_ALL_GAINS = 1
+export ECO_REPAIR_ROUNDS = 4
+export ECO_VT_SETUP_INPUTS = 15
+export ECO_VT_SKEW_ROOM = 12
 ECO_INPUTS += eco/final/settings.mk
 endif
