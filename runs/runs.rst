@@ -332,11 +332,37 @@ global and detailed routing.
      - 43,543
      - 94,724; 104,268
      - h9_flavor_swaps.rst
+   * - H12
+     - eb324ea (RTL), f338d5c (flow)
+     - 2
+     - ECO after fill, GDS
+     - +6.4, -4.5 (54 endpoints)
+     - 0, -133.6
+     - +9.4, +9.9 (FF)
+     - none
+     - 0
+     - 43,543
+     - 95,882; 102,675
+     - h12_dma_latency.rst
+   * - H12, ECO E9
+     - 961a45e
+     - 2
+     - ECO after fill, GDS
+     - +6.4, +0.5
+     - 0
+     - +9.4, +9.2 (FF)
+     - none
+     - 0
+     - 43,543
+     - 95,882; 102,716
+     - h12_dma_latency.rst
 
 Runs F1 to F6 are the final revision, in the base's outline, pins and macro places. Runs H1 to
 H8 are release 1.1's area recovery on both revisions, from release 1.0's placements, and T3 and
-H9 to H11 its threshold flavor swaps in the ECO stage; where a row gives two figures, the first is
-the base's.
+H9 to H11 its threshold flavor swaps in the ECO stage. H12 is release 1.2's layout of both
+revisions from the new RTL, and its second row the ECO stage of trial E9 on H12's filled layouts
+(the base's with the new swap code only, which moved a few flavors and none of its figures);
+where a row gives two figures, the first is the base's.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -474,6 +500,16 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 5
      - 4.00
      - all runs passed; mutants 28 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2)
+   * - B7
+     - c8f4021 (RTL of eb324ea)
+     - 2
+     - 3,018
+     - 1
+     - 1.02
+     - 5, over the latency cases of ``+test=review``
+     - 4.00
+     - all runs of both revisions passed; mutants, base 28 of 30 and 17 of 20 (seed 1), 27 of 30
+       and 19 of 20 (seed 2); final revision 28 and 18, 27 and 18 (doc/design_review.rst)
 
 Release 1.0: run RL1 ran ``make release`` from a clean checkout of commit dfddc4e, with
 SIGNOFF PASS under the release bars on both revisions, the own checks and the views
