@@ -44,6 +44,37 @@ foreach {name kind} $listings {
   close $listing
 }
 
+# PORT BUFFERS
+# Timing repair can take an input port's buffer out and leave the port driving logic (desc_data[6] and
+# dma0_req_valid in the base of run H12), which sign-off's electrical check refuses. Such a port gets a
+# buffer again, of the cell that placement gave the other ports, at the centre of its loads. Ports that the
+# functional mode holds by case analysis have none, as placement leaves them.
+set port_buffer BUFx2_ASAP7_75t_R
+set held {}
+set constraints [open constraints/func.sdc]
+foreach line [split [read $constraints] \n] {
+  if {[regexp {^set_case_analysis +\S+ +\[get_ports +([^]]+)\]} $line -> name]} {
+    lappend held [string trim $name]
+  }
+}
+close $constraints
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name in $held} continue
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set bare 0
+  foreach load $loads {
+    if {![regexp {^(BUF|HB)} [get_property [get_property $load instance] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set net [get_full_name [get_nets -of_objects $port]]
+    dict set late $net $loads
+    dict set prefix $net eco_port
+  }
+}
+
 # SLOW TREE STAGES
 # Where a revision sets ECO_TREE_SLEW, a tree buffer whose output passes it at SS drives a long wire, which
 # delays every register below it. It becomes the largest tree buffer.
@@ -91,7 +122,11 @@ if {[dict size $late] || [llength $slow]} {
     set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
     set kind [dict get $prefix $net]
     set driver [[sta::sta_to_db_net [get_nets $net]] getFirstOutput]
-    set cell [[[$driver getInst] getMaster] getName]
+    if {$kind eq "eco_port"} {
+      set cell $port_buffer
+    } else {
+      set cell [[[$driver getInst] getMaster] getName]
+    }
     if {$kind eq "eco_scan"} {
       set cell $::env(ECO_SCAN_BUFFER)
     }
@@ -103,8 +138,8 @@ if {[dict size $late] || [llength $slow]} {
 
     # Where a revision sets ECO_CLOCK_FEED_UP, a clock pin's new buffer takes the leaf buffer's input, so that
     # its registers keep the depth of the leaf and do not come a stage late.
-    set leaf [$driver getInst]
     if {$kind eq "eco_clk" && [info exists ::env(ECO_CLOCK_FEED_UP)] && [string match BUF* $cell]} {
+      set leaf [$driver getInst]
       set feed [[$leaf findITerm A] getNet]
       set input [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
       set input [$input findITerm A]
