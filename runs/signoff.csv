@@ -14,7 +14,7 @@ dtfe,hold_slack_ns,0.00919
 dtfe,max_delays_ns,0.847
 dtfe,period_ns,0.847
 dtfe,power_mw,126.993
-dtfe,setup_slack_ns,0.014332
+dtfe,setup_slack_ns,0.014331
 dtfe,synth_cells,81222
 dtfe,timed_endpoints,82888
 dtfe,vector_cycles_per_lane_block,1.006
