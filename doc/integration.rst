@@ -21,10 +21,12 @@ Revisions
    * - base (``build/dtfe/views``)
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
-     - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1)
+     - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1;
+       run RL3 on layout run H12 in release 1.2)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off (run SF3 on layout run F6 in release 1.0; run RL2 on layout run H11 in release 1.1)
+     - signed off (run SF3 on layout run F6 in release 1.0; run RL2 on layout run H11 in release
+       1.1; run RL3 on layout run H12 in release 1.2)
 
 Both revisions are signed off, and both are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
@@ -32,11 +34,14 @@ encoding is approved, and the base if it is not: the base ends a descriptor that
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
 routing or power hookup. In release 1.0 the final revision kept less margin: +4.6 ps of setup
 at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps
-allowed. Release 1.1's layouts (run H11) keep +6.5 ps (base) and +8.8 ps (final revision) of
-setup in sign-off's slack check, and the base's port registers lie further from the mean clock
-arrival than in 1.0. The figures below are release 1.1's, from the views that ``make views``
-wrote from layout run H11 (the layouts of release run RL2), except where a row names release
-1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6).
+allowed. Release 1.2's layouts (layout run H12, whose final revision is routed as ECO trial E9)
+keep +14.3 ps (base) and +2.0 ps (final revision) of setup in sign-off's slack check, and port
+registers within 30.6 ps and 40.1 ps of the mean clock arrival in the own port-clock check at
+SS. The final revision is again the tighter of the two, and its setup margin is below 1.0's.
+The figures below are release 1.2's, from the views that ``make views`` wrote from layout run
+H12 (the layouts of release run RL3), except where a figure names release 1.0, whose views come
+from its commit, dfddc4e (layout runs R5 and F6), or release 1.1 (layout run H11, release run
+RL2).
 
 Pins
 ----
@@ -83,17 +88,17 @@ Clocks and resets
      - notes
    * - ``clk``
      - 847 ps
-     - 212 to 322 ps (base), 235 to 339 ps (final); 1.0: 253 to 375 and 252 to 371
+     - 213 to 354 ps (base), 233 to 364 ps (final); 1.0: 253 to 375 and 252 to 371
      - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
    * - ``pclk``
      - 10 ns
-     - 49 to 60 ps (base), 75 to 91 ps (final); 1.0: 50 to 61 and 76 to 90
+     - 45 to 58 ps (base), 52 to 65 ps (final); 1.0: 50 to 61 and 76 to 90
      - APB clock, asynchronous to ``clk``, scan clock of chain 8
 
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
-The port budgets count from the mean arrival at the registers, 279.3 ps on ``clk`` and
-72.3 ps on ``pclk`` at SS in the base, and 304.0 ps and 109.3 ps in the final revision (the own
-port-clock check on H11; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
+The port budgets count from the mean arrival at the registers, 280.6 ps on ``clk`` and
+70.2 ps on ``pclk`` at SS in the base, and 298.8 ps and 80.7 ps in the final revision (the own
+port-clock check on H12; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
 
@@ -125,8 +130,8 @@ timing models assume that. In scan shift both are 1 and both clocks run at 10 ns
    * - 0 to 7
      - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - ``clk``
-     - 2,497 or 2,498 each
-     - 2,651 each
+     - 2,440 or 2,441 each
+     - 2,594 or 2,595 each
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``pclk``
@@ -145,13 +150,14 @@ south over the whole die. The top connects to them from above, along their lengt
 
 Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
 revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. Release
-1.1's (layout run H11, release run RL2) draw 126.8 mW and 128.9 mW, about 201 and 205 mA. The
-static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD`` (1.04%) and 5.77 mV on
-``VSS`` (0.92%) in release 1.0, and 6.56 mV (base) and 6.57 mV (final revision) on ``VDD``
-(1.04%) in RL2. The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
-since their drops add, so the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS``
-from its bumps to the block's pins. In both revisions the worst drop sits at a run-start bank
-along the south edge.
+1.2's (layout run H12) draw 127.0 mW and 128.5 mW, about 202 and 204 mA, in the sign-off
+command's power check on those layouts. The static drop with ideal supplies at the M9 pins was
+6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0, and 6.56 mV (base)
+and 6.57 mV (final revision) on ``VDD`` (1.04%) in release 1.1 (run RL2). The specification's
+limit of 3% a rail (18.9 mV) is shared between the levels, since their drops add, so at those
+drops the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS`` from its bumps to the
+block's pins. In both revisions of release 1.1 the worst drop sat at a run-start bank along the
+south edge.
 
 That total is not one figure of one kind. The sign-off command counts each SRAM twice: once
 by the clock-pin energy of its Liberty view, charged on every clock edge of the workload, and
@@ -159,36 +165,37 @@ once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
 instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
-equal those of S6 and SF3, release 1.1 from run RL2), with the current of each part at 0.63 V:
+equal those of S6 and SF3, release 1.2 from the power check on layout run H12), with the current
+of each part at 0.63 V:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - base, 1.0 (RL1)
-     - base, 1.1 (RL2)
+     - base, 1.2 (H12)
      - final revision, 1.0 (RL1)
-     - final revision, 1.1 (RL2)
+     - final revision, 1.2 (H12)
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
-     - 126.8 mW, 201 mA
+     - 127.0 mW, 202 mA
      - 129.3 mW, 205 mA
-     - 128.9 mW, 205 mA
+     - 128.5 mW, 204 mA
    * - standard cells
      - 16.4 mW, 26.0 mA
-     - 16.1 mW, 25.5 mA
+     - 16.3 mW, 25.8 mA
      - 18.5 mW, 29.4 mA
-     - 18.2 mW, 28.9 mA
+     - 17.8 mW, 28.2 mA
    * - of these: sequential, clock tree and gates, combinational
      - 10.1, 4.7, 1.6 mW
-     - 10.1, 4.5, 1.5 mW
+     - 9.6, 4.8, 1.8 mW
      - 11.5, 5.3, 1.7 mW
-     - 11.5, 5.0, 1.7 mW
+     - 11.1, 4.9, 1.8 mW
    * - of these: leakage; hold-repair cells
      - 1.1 mW; 0.04 mW
-     - 1.1 mW; 0.01 mW
-     - 1.3 mW; 0.03 mW
      - 1.3 mW; 0.02 mW
+     - 1.3 mW; 0.03 mW
+     - 1.4 mW; 0.01 mW
    * - SRAMs, Liberty clock-pin energy
      - 69.6 mW, 110.5 mA
      - 69.6 mW, 110.5 mA
@@ -201,17 +208,16 @@ equal those of S6 and SF3, release 1.1 from run RL2), with the current of each p
      - 41.1 mW, 65.2 mA
    * - standard cells with the specification's SRAM figures alone
      - 57.5 mW, 91.3 mA
-     - 57.2 mW, 90.7 mA
+     - 57.4 mW, 91.1 mA
      - 59.6 mW, 94.7 mA
-     - 59.3 mW, 94.1 mA
+     - 58.9 mW, 93.5 mA
 
 Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
 not a characterised figure of a real memory, and the specification's figures are planning
-values. For the top's grid, take the block at the total that its drop was computed at (about
-201 mA for the base and 205 mA for the final revision in RL2), which holds both SRAM
-parts and so
-errs high; where the top knows its memories' real figures, it can replace the two SRAM rows
-with them and keep the standard-cell row, which is the block's own.
+values. For the top's grid, take the block at the total that its drop is computed at (about
+202 mA for the base and 204 mA for the final revision on layout run H12), which holds both SRAM
+parts and so errs high. Where the top knows its memories' real figures, it can replace the two
+SRAM rows with them and keep the standard-cell row, which is the block's own.
 
 Timing models
 -------------
@@ -229,18 +235,18 @@ model writer was seen to leave out three things:
   own derates, 1.05 on late and 0.95 on early times, which gives the block's derated
   arrival exactly, since every delay on those paths is derated alike.
 * The writer follows no cell arc that starts at an output pin, such as a full adder's carry
-  output into its sum output. On H11 port paths through such a cell read up to 4.3 ps fast in
-  the base and 11.2 ps in the final revision (``dma0_req_valid``, setup, SS; release 1.0: 4.9
-  and 12.1 ps).
+  output into its sum output. On H12 port paths through such a cell read up to 6.8 ps fast in
+  the base and 10.9 ps in the final revision (``dma1_req_valid``, setup, SS; release 1.0: 4.9
+  and 12.1 ps at ``dma0_req_valid``).
 * At input ports with a large net capacitance the setup tables rise too little with the
   input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in release 1.0's base.
 
 Each constraint table is raised, column by column, to the block's own timing at its data
 slew where that is higher. The resets' arcs come from the block's one-period bound, which
 ignores clock latency, so they are raised at every clock slew. The model file lists every
-raised arc in a comment at its top: on H11, 26 arcs at SS in the base and 22 in the final
-revision, most of all the resets' (``rst_n`` up to 218.0 and 238.1 ps, ``presetn`` up to 51.2
-and 76.7 ps).
+raised arc in a comment at its top: on H12, 52 arcs at SS in the base and 24 in the final
+revision, the largest of them on the resets (``rst_n`` up to 230.6 and 240.7 ps, ``presetn`` up
+to 47.2 and 53.2 ps).
 
 The setup and hold arcs carry the block's derates already. A top that derates every cell
 delay must therefore leave the block's instance at a derate of 1.0, or it counts them
@@ -251,7 +257,7 @@ models with the block's own timing of the same database at that corner, and fail
 arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
 corrections, and points b and c test them elsewhere in the tables.
 
-.. list-table:: Model against the block, worst arc in ps (views of layout run H11)
+.. list-table:: Model against the block, worst arc in ps (views of layout run H12)
    :header-rows: 1
 
    * - corner
@@ -262,33 +268,33 @@ corrections, and points b and c test them elsewhere in the tables.
      - final, pessimistic
    * - SS
      - b (40 ps, 40 ps, 20 fF)
-     - +0.07
-     - 0.89
      - +0.04
-     - 0.85
+     - 0.76
+     - +0.04
+     - 0.77
    * - SS
      - c (80 ps, 10 ps, 40 fF)
-     - +0.05
-     - 0.96
      - +0.04
-     - 0.99
+     - 0.89
+     - +0.04
+     - 1.17
    * - FF
      - b
+     - +0.05
+     - 0.47
      - +0.04
-     - 0.50
-     - +0.04
-     - 0.64
+     - 0.59
    * - FF
      - c
-     - +0.04
+     - +0.05
      - 0.53
      - +0.04
      - 0.64
 
 Points give the clock slew, the data slew and the top's load. The model's output tables
 take the total net capacitance, which includes the block pin's own capacitance, so a load of
-10 fF at the top is read at 10 fF plus that pin capacitance (1.98 fF at ``desc_ready``).
-Reading the table at 10 fF alone shows the arc 4 to 5 ps fast, which is what an earlier
+10 fF at the top is read at 10 fF plus that pin capacitance (1.47 fF at ``desc_ready`` in the
+base). Reading the table at 10 fF alone shows the arc 4 to 5 ps fast, which is what an earlier
 comparison took for optimism.
 
 These are not in the models:
@@ -314,20 +320,58 @@ delay is a plain number relative to the clock at its pin. The budget counts from
 register whose arrival lies nearest the mean arrival of all registers, with that register's
 own early and late arrival, so an input's ``-max`` delay is the budget plus the late arrival
 and an output's ``-max`` delay is the budget less the early arrival. At SS in the base, the
-descriptor stream's 340 ps become 642.191 ps on inputs and 83.620 ps on outputs (release 1.0:
+descriptor stream's 340 ps become 642.927 ps on inputs and 81.758 ps on outputs (release 1.0:
 682.686 and 43.876 ps, from its later clock tree).
 
 Read in a session with nothing of the sign-off command, the files time every port within
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
-pessimism removal is off in both (``make views`` on H11, as in release 1.0). With it on, the
+pessimism removal is off in both (``make views`` on H12, as in release 1.0). With it on, the
 sign-off constraints' reference register shares the block's clock tree with the launching
-registers and earns up to 24.8 ps of credit at the outputs at SS in the base and 32.1 ps in the
+registers and earns up to 17.1 ps of credit at the outputs at SS in the base and 24.2 ps in the
 final revision (release 1.0: 35.6 and 16.4 ps), which the plain numbers do not. The standalone
-files are that much more pessimistic at the outputs. At SS, in the router's extraction, the
-base keeps 4.3 ps of setup slack at its worst port under the standalone file
-(``dma1_seg_ready``, an input), and the final revision 0.1 ps (``dma0_seg_data[25]``, an
-output, which the sign-off constraints' credit lifts). A top that times the final revision with
-the plain numbers has that little left on that output; release 1.0 kept 4.9 and 2.3 ps.
+files are that much more pessimistic at the outputs.
+
+At SS, in the router's extraction, the base keeps 16.3 ps of setup slack at its worst port
+under the standalone file (``dma3_seg_ready``, an input). The final revision has none left.
+Eight of its ports read below zero:
+
+.. list-table:: Final revision, SS, router's extraction, ports with negative setup slack in ps
+   :header-rows: 1
+
+   * - port
+     - standalone constraints
+     - sign-off constraints, with the credit
+   * - ``dma0_seg_ready``
+     - -8.0
+     - -8.0
+   * - ``dma1_seg_ready``
+     - -4.3
+     - -4.3
+   * - ``dma3_seg_ready``
+     - -3.3
+     - -3.3
+   * - ``dma2_seg_ready``
+     - -2.5
+     - -2.5
+   * - ``dma3_seg_data[10]``
+     - -4.8
+     - +2.8
+   * - ``dma3_seg_data[6]``
+     - -3.2
+     - +4.3
+   * - ``dma3_seg_data[4]``
+     - -1.4
+     - +6.1
+   * - ``dma1_seg_data[8]``
+     - -1.0
+     - +6.6
+
+The four ``seg_ready`` inputs read the same under both files, so the plain numbers cost them
+nothing. The outputs are lifted by the sign-off constraints' credit. Sign-off's slack check,
+with its own extraction, gives the final revision +2.0 ps of setup on this layout, and its worst
+paths are these segment inputs. A top that times the final revision from the views will see
+these inputs short by up to 8 ps at SS, and must allow for that in its own budget. Release 1.0
+kept 4.9 ps (base) and 2.3 ps (final revision) at its worst ports.
 
 SRAM macros
 -----------
@@ -398,17 +442,17 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 509.8
-     - 504.8
+     - 523.3
+     - 514.2
    * - into the block, hold
-     - -34.6
-     - -26.7
+     - -45.1
+     - -34.2
    * - out of the block, setup
-     - 212.8
-     - 224.0
+     - 237.7
+     - 249.6
    * - out of the block, hold
-     - 457.4
-     - 448.6
+     - 443.6
+     - 434.1
 
 .. list-table:: Final revision, SS, slack in ps
    :header-rows: 1
@@ -417,28 +461,27 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 533.0
-     - 522.4
+     - 534.8
+     - 530.3
    * - into the block, hold
-     - -52.8
-     - -40.3
+     - -84.2
+     - -77.8
    * - out of the block, setup
-     - 195.3
-     - 209.1
+     - 181.0
+     - 189.6
    * - out of the block, hold
-     - 391.8
-     - 380.7
+     - 494.0
+     - 487.7
 
-Both tables come from ``make integration`` on the views of layout run H11. On release 1.0's
+Both tables come from ``make integration`` on the views of layout run H12. On release 1.0's
 views (runs R5 and F6) the same example read the base's path into the block at 619.0 ps of
-setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 90 ps
-larger on H11 (175.3 against 85.2 ps at the smallest slews), and its earliest clock arrival
-41 ps earlier (211.7 against 253.1 ps); the rest of the difference lies in the input path's own
-delay, which was not traced further. The hold miss into the
-block is the top's. Its registers are clocked at the root, some 200 to 300 ps ahead of the
-block's registers, and a top must balance its tree to the block's insertion delay as said
-above. The two readings differ by 5 to 13 ps in both revisions. In the flat run the
-nets that cross the block's ports, ``clk`` among them, carry no parasitics, because the
-block's parasitics are read below its instance and those nets belong to the top there. The
-comparison is therefore indicative only. The per-arc check of the models is the one that
-holds them to the block's timing.
+setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 89 ps
+larger on H12 (174.6 against 85.2 ps at the smallest slews), and its earliest clock arrival
+41 ps earlier (212.5 against 253.1 ps). The rest of the difference lies in the input path's own
+delay, which was not traced further. The hold miss into the block is the top's. Its registers
+are clocked at the root, ahead of the block's registers by the insertion delay given above, and
+a top must balance its tree to that delay. The two readings differ by 4.5 to 12.0 ps in both
+revisions. In the flat run the nets that cross the block's ports, ``clk`` among them, carry no
+parasitics, because the block's parasitics are read below its instance and those nets belong
+to the top there. The comparison is therefore indicative only. The per-arc check of the models
+is the one that holds them to the block's timing.
