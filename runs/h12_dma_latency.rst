@@ -130,3 +130,17 @@ that places those registers later. The own check's port-register offset is 40.1 
 repair bought no sign-off slack over E7. The flow's own extraction read the base's setup
 8 ps below sign-off and the final revision's input paths up to 10 ps above it, so the flow's
 figures were judged only through sign-off's slack check.
+
+Port buffers of the base
+------------------------
+
+A first release run on commit 094a60d failed the base's electrical check: "2 ports meet logic
+with no buffer or pad between: desc_data[6], dma0_req_valid". Timing repair had taken those
+two ports' buffers out during H12's placement and routing (the filled layout already had
+them bare), where they had 154.8 and 67.5 ps of setup slack. Every other check of that base
+passed, ``clocks`` included. The ECO stage now gives such a port a buffer again (commit
+6d07184): two BUFx2 cells, no router violation, sign-off's slack check +14.3 ps of setup and
++9.2 ps of hold as before, and the electrical check passes (base DEF md5 ``f948dd85``). The
+final revision has no bare port but ``scan_en`` and ``test_mode``, which case analysis holds,
+and its routed DEF stays E9's (``b9c003ec``, which that first start also rebuilt). The first
+start was stopped after the base's sign-off; it is not a result.
