@@ -34,14 +34,16 @@ encoding is approved, and the base if it is not: the base ends a descriptor that
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
 routing or power hookup. In release 1.0 the final revision kept less margin: +4.6 ps of setup
 at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps
-allowed. Release 1.2's layouts (layout run H12, whose final revision is routed as ECO trial E9)
-keep +14.3 ps (base) and +2.0 ps (final revision) of setup in sign-off's slack check, and port
-registers within 30.6 ps and 40.1 ps of the mean clock arrival in the own port-clock check at
-SS. The final revision is again the tighter of the two, and its setup margin is below 1.0's.
-The figures below are release 1.2's, from the views that ``make views`` wrote from layout run
-H12 (the layouts of release run RL3), except where a figure names release 1.0, whose views come
-from its commit, dfddc4e (layout runs R5 and F6), or release 1.1 (layout run H11, release run
-RL2).
+allowed. Release 1.2's layouts come from layout run H12. The final revision is routed as ECO
+trial E9, and the base's ECO stage puts back the buffers that timing repair had taken from two
+input ports (``desc_data[6]`` and ``dma0_req_valid``), as the run record of H12 describes
+(section Port buffers of the base). The two layouts keep +14.3 ps (base) and +2.0 ps (final
+revision) of setup in sign-off's slack check, and port registers within 30.6 ps and 40.1 ps of
+the mean clock arrival in the own port-clock check at SS. The final revision is again the
+tighter of the two, and its setup margin is below 1.0's. The figures below are release 1.2's,
+from the views and reports of release run RL3 (commit 00b36ce), except where a figure names
+release 1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6). The port buffers
+did not change the final revision's layout, so its views are those built on H12.
 
 Pins
 ----
@@ -98,7 +100,7 @@ Clocks and resets
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
 The port budgets count from the mean arrival at the registers, 280.6 ps on ``clk`` and
 70.2 ps on ``pclk`` at SS in the base, and 298.8 ps and 80.7 ps in the final revision (the own
-port-clock check on H12; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
+port-clock check in release 1.2; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
 
@@ -150,14 +152,15 @@ south over the whole die. The top connects to them from above, along their lengt
 
 Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
 revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. Release
-1.2's (layout run H12) draw 127.0 mW and 128.5 mW, about 202 and 204 mA, in the sign-off
-command's power check on those layouts. The static drop with ideal supplies at the M9 pins was
-6.56 mV on ``VDD`` (1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0, and 6.56 mV (base)
-and 6.57 mV (final revision) on ``VDD`` (1.04%) in release 1.1 (run RL2). The specification's
-limit of 3% a rail (18.9 mV) is shared between the levels, since their drops add, so at those
-drops the top may spend at most 12.3 mV on ``VDD`` and 13.1 mV on ``VSS`` from its bumps to the
-block's pins. In both revisions of release 1.1 the worst drop sat at a run-start bank along the
-south edge.
+1.2's draw 127.0 mW and 128.5 mW, about 202 and 204 mA, in the sign-off command's power check of
+release run RL3. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
+(1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0. In release 1.2 (run RL3) it is 6.56 mV
+in the base and 6.57 mV in the final revision on ``VDD`` (1.04%), and 5.77 mV in both on
+``VSS`` (0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
+since their drops add, so at those drops the top may spend at most 12.3 mV on ``VDD`` and
+13.1 mV on ``VSS`` from its bumps to the block's pins. In both revisions of release 1.2 the
+worst drop sits at a run-start bank near the south edge (``u_iov/u_start_bank2`` on ``VDD`` and
+``u_iov/u_start_bank0`` on ``VSS``).
 
 That total is not one figure of one kind. The sign-off command counts each SRAM twice: once
 by the clock-pin energy of its Liberty view, charged on every clock edge of the workload, and
@@ -165,17 +168,17 @@ once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
 instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
-equal those of S6 and SF3, release 1.2 from the power check on layout run H12), with the current
-of each part at 0.63 V:
+equal those of S6 and SF3, release 1.2 from release run RL3), with the current of each part at
+0.63 V:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - base, 1.0 (RL1)
-     - base, 1.2 (H12)
+     - base, 1.2 (RL3)
      - final revision, 1.0 (RL1)
-     - final revision, 1.2 (H12)
+     - final revision, 1.2 (RL3)
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
      - 127.0 mW, 202 mA
@@ -215,7 +218,7 @@ of each part at 0.63 V:
 Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
 not a characterised figure of a real memory, and the specification's figures are planning
 values. For the top's grid, take the block at the total that its drop is computed at (about
-202 mA for the base and 204 mA for the final revision on layout run H12), which holds both SRAM
+202 mA for the base and 204 mA for the final revision in release 1.2), which holds both SRAM
 parts and so errs high. Where the top knows its memories' real figures, it can replace the two
 SRAM rows with them and keep the standard-cell row, which is the block's own.
 
@@ -235,18 +238,18 @@ model writer was seen to leave out three things:
   own derates, 1.05 on late and 0.95 on early times, which gives the block's derated
   arrival exactly, since every delay on those paths is derated alike.
 * The writer follows no cell arc that starts at an output pin, such as a full adder's carry
-  output into its sum output. On H12 port paths through such a cell read up to 6.8 ps fast in
-  the base and 10.9 ps in the final revision (``dma1_req_valid``, setup, SS; release 1.0: 4.9
-  and 12.1 ps at ``dma0_req_valid``).
+  output into its sum output. In release 1.2 port paths through such a cell read up to 6.8 ps
+  fast in the base and 10.9 ps in the final revision (``dma1_req_valid``, setup, SS; release
+  1.0: 4.9 and 12.1 ps at ``dma0_req_valid``).
 * At input ports with a large net capacitance the setup tables rise too little with the
   input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in release 1.0's base.
 
 Each constraint table is raised, column by column, to the block's own timing at its data
 slew where that is higher. The resets' arcs come from the block's one-period bound, which
 ignores clock latency, so they are raised at every clock slew. The model file lists every
-raised arc in a comment at its top: on H12, 52 arcs at SS in the base and 24 in the final
-revision, the largest of them on the resets (``rst_n`` up to 230.6 and 240.7 ps, ``presetn`` up
-to 47.2 and 53.2 ps).
+raised arc in a comment at its top: in release 1.2, 53 arcs at SS in the base and 24 in the
+final revision, the largest of them on the resets (``rst_n`` up to 230.6 and 240.7 ps,
+``presetn`` up to 47.2 and 53.2 ps).
 
 The setup and hold arcs carry the block's derates already. A top that derates every cell
 delay must therefore leave the block's instance at a derate of 1.0, or it counts them
@@ -257,7 +260,7 @@ models with the block's own timing of the same database at that corner, and fail
 arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
 corrections, and points b and c test them elsewhere in the tables.
 
-.. list-table:: Model against the block, worst arc in ps (views of layout run H12)
+.. list-table:: Model against the block, worst arc in ps (release 1.2)
    :header-rows: 1
 
    * - corner
@@ -320,18 +323,18 @@ delay is a plain number relative to the clock at its pin. The budget counts from
 register whose arrival lies nearest the mean arrival of all registers, with that register's
 own early and late arrival, so an input's ``-max`` delay is the budget plus the late arrival
 and an output's ``-max`` delay is the budget less the early arrival. At SS in the base, the
-descriptor stream's 340 ps become 642.927 ps on inputs and 81.758 ps on outputs (release 1.0:
+descriptor stream's 340 ps become 641.327 ps on inputs and 80.152 ps on outputs (release 1.0:
 682.686 and 43.876 ps, from its later clock tree).
 
 Read in a session with nothing of the sign-off command, the files time every port within
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
-pessimism removal is off in both (``make views`` on H12, as in release 1.0). With it on, the
-sign-off constraints' reference register shares the block's clock tree with the launching
-registers and earns up to 17.1 ps of credit at the outputs at SS in the base and 24.2 ps in the
-final revision (release 1.0: 35.6 and 16.4 ps), which the plain numbers do not. The standalone
-files are that much more pessimistic at the outputs.
+pessimism removal is off in both (``make views`` in release 1.2, as in release 1.0). With it
+on, the sign-off constraints' reference register shares the block's clock tree with the
+launching registers and earns up to 25.9 ps of credit at the outputs at SS in the base and
+24.2 ps in the final revision (release 1.0: 35.6 and 16.4 ps), which the plain numbers do not.
+The standalone files are that much more pessimistic at the outputs.
 
-At SS, in the router's extraction, the base keeps 16.3 ps of setup slack at its worst port
+At SS, in the router's extraction, the base keeps 17.9 ps of setup slack at its worst port
 under the standalone file (``dma3_seg_ready``, an input). The final revision has none left.
 Eight of its ports read below zero:
 
@@ -473,10 +476,10 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - 494.0
      - 487.7
 
-Both tables come from ``make integration`` on the views of layout run H12. On release 1.0's
-views (runs R5 and F6) the same example read the base's path into the block at 619.0 ps of
-setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 89 ps
-larger on H12 (174.6 against 85.2 ps at the smallest slews), and its earliest clock arrival
+Both tables come from ``make integration`` on release 1.2's views. On release 1.0's views
+(runs R5 and F6) the same example read the base's path into the block at 619.0 ps of setup and
+-123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 89 ps larger in
+release 1.2 (174.6 against 85.2 ps at the smallest slews), and its earliest clock arrival
 41 ps earlier (212.5 against 253.1 ps). The rest of the difference lies in the input path's own
 delay, which was not traced further. The hold miss into the block is the top's. Its registers
 are clocked at the root, ahead of the block's registers by the insertion delay given above, and
