@@ -25,10 +25,11 @@ Revisions
        run RL3 on layout run H12 in release 1.2)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off (run SF3 on layout run F6 in release 1.0; run RL2 on layout run H11 in release
-       1.1; run RL3 on layout run H12 in release 1.2)
+     - signed off in release 1.0 (run SF3 on layout run F6) and 1.1 (run RL2 on layout run H11);
+       in release 1.2 (run RL3 on layout run H12) every sign-off check passes but the clock-pin
+       slew of 22 pins (164.4 ps against 60 ps at TT), so it is not signed off
 
-Both revisions are signed off, and both are delivered because the subarray descriptor
+Both revisions are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
 encoding is approved, and the base if it is not: the base ends a descriptor that reaches a
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
