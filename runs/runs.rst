@@ -449,6 +449,18 @@ Sign-off runs (the whole command):
      - none
      - +8.8, +9.4
      - rl2_release.rst
+   * - RL3
+     - H12 (commit 00b36ce), base
+     - SIGNOFF PASS, 29 passed, release bars
+     - none
+     - +14.3, +9.2
+     - rl3_release.rst
+   * - RL3
+     - H12 with ECO E9 (commit 00b36ce), final revision
+     - SIGNOFF FAIL, 29 passed, release bars
+     - clocks: clock-pin slew 164.4 ps at 22 pins (listed in signoff/pending)
+     - +2.0, +9.0
+     - rl3_release.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -526,3 +538,9 @@ and the views (``rl2_release.rst``).
 Hand-off views: run V1 wrote and checked them from R5 (``v1_views.rst``); run V2 wrote and
 checked both revisions' views from R5 and F6, with the integration example and the model and
 constraint checks on bad inputs (``v2_views.rst``).
+
+Release 1.2's work: layout run H12 laid both revisions out from the RTL with the DMA run-count
+check, the STATUS count and the skipped empty subarray, and ECO trials E1 to E9 closed the final
+revision's setup and port offset (``h12_dma_latency.rst``). Run RL3 ran ``make release`` from a
+clean checkout of commit 00b36ce: SIGNOFF PASS on the base, and on the final revision every check
+but the clock-pin slew of one ECO-split leaf (``rl3_release.rst``).
