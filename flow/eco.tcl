@@ -75,6 +75,40 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# PIN GROUPS
+# One new buffer for pins spread along the bank row left 22 clock pins of one leaf, 78 um apart, at
+# 164 ps of slew in sign-off (release run RL3), so the pins of a net are taken in groups by place, each
+# within a reach of its first pin, and each group gets a buffer of its own.
+proc pin_groups {pins reach} {
+  set placed {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] $pin]
+  }
+  set groups {}
+  set rest [lsort -real -index 0 $placed]
+  while {[llength $rest]} {
+    lassign [lindex $rest 0] x0 y0
+    set group {}
+    set left {}
+    foreach entry $rest {
+      lassign $entry x y pin
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $pin
+      } else {
+        lappend left $entry
+      }
+    }
+    lappend groups $group
+    set rest $left
+  }
+  if {[llength $groups] == 1} {
+    return [list $pins]
+  }
+  return $groups
+}
+
 # SLOW TREE STAGES
 # Where a revision sets ECO_TREE_SLEW, a tree buffer whose output passes it at SS drives a long wire, which
 # delays every register below it. It becomes the largest tree buffer.
@@ -111,7 +145,13 @@ if {[dict size $late] || [llength $slow]} {
   }
 
   set count 0
+  set groups {}
   dict for {net pins} $late {
+    foreach group [pin_groups $pins [expr {[dict get $prefix $net] eq "eco_port" ? 1e9 : 30.0}]] {
+      lappend groups $net $group
+    }
+  }
+  foreach {net pins} $groups {
     set x 0.0
     set y 0.0
     foreach pin $pins {
