@@ -116,7 +116,8 @@ check inside the bound (44.5 ps on the filled layout, 40.2 ps after); E6 and E7 
 input paths needed their own target and that the hold step had been costing them; after E7
 every cell on the three paths still short was SLVT, so the last picoseconds came from the
 capture clock in E9. The final revision's settings are those of E9 (``eco/final/settings.mk``,
-commit 961a45e); the base keeps its own, and its ECO stage with the new code gave the same
+commit 961a45e), and E10 after the release run RL3 splits the clock pins of a long leaf by
+place (``rl3_release.rst``); the base keeps its own, and its ECO stage with the new code gave the same
 figures (sign-off +14.3 ps of setup and +9.2 ps of hold, DEF md5 ``f0121ffb``).
 
 What it cost and what stays open

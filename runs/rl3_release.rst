@@ -22,9 +22,16 @@ when the flow's own TT session had read those pins of one leaf over its 55 ps: i
 buffer at the centre of the pins and feeds it from one stage higher, and these 22 pins lie
 between x = 142 and 220 um along the bank row, between the macros. H12's first layout had the
 same buffer and pins (the trials only ran the slack check, so no earlier run saw this), and the
-flow reads no clock pin again after the stage. The miss stands in ``signoff/pending``; the next
+flow reads no clock pin again after the stage. The miss was listed in ``signoff/pending`` until E10 below; the next
 step is to split such pins by place into groups of their own and to measure them after the
 stage, then to run the final revision's layout and sign-off again.
+
+After this run, ECO trial E10 (commit 258a956) takes the pins of such a net in groups by
+place, each within 30 um of its first pin, with a buffer each. On the final revision's filled
+layout of H12 it split three leaves (ten new buffers against seven), with no router violation
+and +1.1 ps of setup in the flow; the sign-off command's clocks check then passed (clock-pin slew
+@SLEW@ at TT) and its slack check read +2.4 ps of setup and +9.0 ps of hold (DEF md5 ``a3691ace``).
+The base's routed DEF is unchanged by it (``f948dd85``). Only those two checks ran on E10.
 
 A first start on commit 094a60d is not a result: its base failed the electrical check (two
 input ports without a buffer, ``runs/h12_dma_latency.rst``, Port buffers of the base) with

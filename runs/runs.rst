@@ -458,8 +458,14 @@ Sign-off runs (the whole command):
    * - RL3
      - H12 with ECO E9 (commit 00b36ce), final revision
      - SIGNOFF FAIL, 29 passed, release bars
-     - clocks: clock-pin slew 164.4 ps at 22 pins (listed in signoff/pending)
+     - clocks: clock-pin slew 164.4 ps at 22 pins
      - +2.0, +9.0
+     - rl3_release.rst
+   * - E10
+     - H12 with ECO E10 (commit 258a956), final revision
+     - clocks and slack checks alone: both passed
+     - none
+     - +2.4, +9.0
      - rl3_release.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):

@@ -30,11 +30,11 @@ dtfe_final,core_area_um2,43543.1
 dtfe_final,die_area_um2,45416.8
 dtfe_final,excepted_endpoints,242
 dtfe_final,exceptions,16
-dtfe_final,hold_slack_ns,0.009032
+dtfe_final,hold_slack_ns,0.00903
 dtfe_final,max_delays_ns,0.847
 dtfe_final,period_ns,0.847
 dtfe_final,power_mw,128.522
-dtfe_final,setup_slack_ns,0.002032
+dtfe_final,setup_slack_ns,0.002424
 dtfe_final,synth_cells,84891
 dtfe_final,timed_endpoints,87606
 dtfe_final,vector_cycles_per_lane_block,1.006
