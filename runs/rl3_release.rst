@@ -30,7 +30,7 @@ After this run, ECO trial E10 (commit 258a956) takes the pins of such a net in g
 place, each within 30 um of its first pin, with a buffer each. On the final revision's filled
 layout of H12 it split three leaves (ten new buffers against seven), with no router violation
 and +1.1 ps of setup in the flow; the sign-off command's clocks check then passed (clock-pin slew
-@SLEW@ at TT) and its slack check read +2.4 ps of setup and +9.0 ps of hold (DEF md5 ``a3691ace``).
+47.1 ps at TT) and its slack check read +2.4 ps of setup and +9.0 ps of hold (DEF md5 ``a3691ace``).
 The base's routed DEF is unchanged by it (``f948dd85``). Only those two checks ran on E10.
 
 A first start on commit 094a60d is not a result: its base failed the electrical check (two
