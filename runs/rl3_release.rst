@@ -32,6 +32,8 @@ layout of H12 it split three leaves (ten new buffers against seven), with no rou
 and +1.1 ps of setup in the flow; the sign-off command's clocks check then passed (clock-pin slew
 47.1 ps at TT) and its slack check read +2.4 ps of setup and +9.0 ps of hold (DEF md5 ``a3691ace``).
 The base's routed DEF is unchanged by it (``f948dd85``). Only those two checks ran on E10.
+The whole release sign-off of E10 ran afterwards as run RL4 (``rl4_release.rst``), with
+SIGNOFF PASS on both revisions.
 
 A first start on commit 094a60d is not a result: its base failed the electrical check (two
 input ports without a buffer, ``runs/h12_dma_latency.rst``, Port buffers of the base) with

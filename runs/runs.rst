@@ -467,6 +467,18 @@ Sign-off runs (the whole command):
      - none
      - +2.4, +9.0
      - rl3_release.rst
+   * - RL4
+     - H12 (commit 9d31a00), base
+     - SIGNOFF PASS, 29 passed, release bars
+     - none
+     - +14.3, +9.2
+     - rl4_release.rst
+   * - RL4
+     - H12 with ECO E10 (commit 9d31a00), final revision
+     - SIGNOFF PASS, 30 passed, release bars
+     - none
+     - +2.4, +9.0
+     - rl4_release.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -549,4 +561,7 @@ Release 1.2's work: layout run H12 laid both revisions out from the RTL with the
 check, the STATUS count and the skipped empty subarray, and ECO trials E1 to E9 closed the final
 revision's setup and port offset (``h12_dma_latency.rst``). Run RL3 ran ``make release`` from a
 clean checkout of commit 00b36ce: SIGNOFF PASS on the base, and on the final revision every check
-but the clock-pin slew of one ECO-split leaf (``rl3_release.rst``).
+but the clock-pin slew of one ECO-split leaf (``rl3_release.rst``). ECO trial E10 split such leaves by place.
+Release 1.2: run RL4 ran ``make release`` from a clean checkout of commit 9d31a00, with SIGNOFF
+PASS under the release bars on both revisions (29 and 30 checks), the own checks and the views
+(``rl4_release.rst``).
