@@ -22,12 +22,11 @@ Revisions
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
      - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1;
-       run RL3 on layout run H12 in release 1.2)
+       runs RL3 and RL4 on layout run H12 in release 1.2)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off in release 1.0 (run SF3 on layout run F6) and 1.1 (run RL2 on layout run H11);
-       in release 1.2 (run RL3 on layout run H12) every sign-off check passes but the clock-pin
-       slew of 22 pins (164.4 ps against 60 ps at TT), so it is not signed off
+     - signed off in release 1.0 (run SF3 on layout run F6), 1.1 (run RL2 on layout run H11)
+       and 1.2 (run RL4 on layout run H12 with ECO trial E10, commit 9d31a00)
 
 Both revisions are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
@@ -36,15 +35,15 @@ subarray node with FORMAT. Either replaces the other with no change to the top's
 routing or power hookup. In release 1.0 the final revision kept less margin: +4.6 ps of setup
 at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps
 allowed. Release 1.2's layouts come from layout run H12. The final revision is routed as ECO
-trial E9, and the base's ECO stage puts back the buffers that timing repair had taken from two
-input ports (``desc_data[6]`` and ``dma0_req_valid``), as the run record of H12 describes
-(section Port buffers of the base). The two layouts keep +14.3 ps (base) and +2.0 ps (final
-revision) of setup in sign-off's slack check, and port registers within 30.6 ps and 40.1 ps of
-the mean clock arrival in the own port-clock check at SS. The final revision is again the
-tighter of the two, and its setup margin is below 1.0's. The figures below are release 1.2's,
-from the views and reports of release run RL3 (commit 00b36ce), except where a figure names
-release 1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6). The port buffers
-did not change the final revision's layout, so its views are those built on H12.
+trial E10, whose split of the clock pins by place mended the slew on which release run RL3 had
+failed it. The base's ECO stage puts back the buffers that timing repair had taken from two input
+ports (``desc_data[6]`` and ``dma0_req_valid``), as the run record of H12 describes (section
+Port buffers of the base). The two layouts keep +14.3 ps (base) and +2.4 ps (final revision)
+of setup in sign-off's slack check, and port registers within 30.6 ps and 40.7 ps of the mean
+clock arrival in the own port-clock check at SS. The final revision is again the tighter of
+the two, and its setup margin is below 1.0's. The figures below are release 1.2's, from the
+views and reports of release run RL4 (commit 9d31a00), except where a figure names release
+1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6).
 
 Pins
 ----
@@ -91,7 +90,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 847 ps
-     - 213 to 354 ps (base), 233 to 364 ps (final); 1.0: 253 to 375 and 252 to 371
+     - 213 to 354 ps (base), 229 to 363 ps (final); 1.0: 253 to 375 and 252 to 371
      - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
    * - ``pclk``
      - 10 ns
@@ -100,7 +99,7 @@ Clocks and resets
 
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
 The port budgets count from the mean arrival at the registers, 280.6 ps on ``clk`` and
-70.2 ps on ``pclk`` at SS in the base, and 298.8 ps and 80.7 ps in the final revision (the own
+70.2 ps on ``pclk`` at SS in the base, and 298.1 ps and 80.7 ps in the final revision (the own
 port-clock check in release 1.2; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
@@ -154,8 +153,8 @@ south over the whole die. The top connects to them from above, along their lengt
 Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
 revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. Release
 1.2's draw 127.0 mW and 128.5 mW, about 202 and 204 mA, in the sign-off command's power check of
-release run RL3. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
-(1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0. In release 1.2 (run RL3) it is 6.56 mV
+release run RL4. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
+(1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0. In release 1.2 (run RL4) it is 6.56 mV
 in the base and 6.57 mV in the final revision on ``VDD`` (1.04%), and 5.77 mV in both on
 ``VSS`` (0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
 since their drops add, so at those drops the top may spend at most 12.3 mV on ``VDD`` and
@@ -169,7 +168,7 @@ once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
 instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
-equal those of S6 and SF3, release 1.2 from release run RL3), with the current of each part at
+equal those of S6 and SF3, release 1.2 from release run RL4), with the current of each part at
 0.63 V:
 
 .. list-table::
@@ -177,9 +176,9 @@ equal those of S6 and SF3, release 1.2 from release run RL3), with the current o
 
    * - part
      - base, 1.0 (RL1)
-     - base, 1.2 (RL3)
+     - base, 1.2 (RL4)
      - final revision, 1.0 (RL1)
-     - final revision, 1.2 (RL3)
+     - final revision, 1.2 (RL4)
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
      - 127.0 mW, 202 mA
@@ -248,8 +247,8 @@ model writer was seen to leave out three things:
 Each constraint table is raised, column by column, to the block's own timing at its data
 slew where that is higher. The resets' arcs come from the block's one-period bound, which
 ignores clock latency, so they are raised at every clock slew. The model file lists every
-raised arc in a comment at its top: in release 1.2, 53 arcs at SS in the base and 24 in the
-final revision, the largest of them on the resets (``rst_n`` up to 230.6 and 240.7 ps,
+raised arc in a comment at its top: in release 1.2, 53 arcs at SS in the base and 25 in the
+final revision, the largest of them on the resets (``rst_n`` up to 230.6 and 237.1 ps,
 ``presetn`` up to 47.2 and 53.2 ps).
 
 The setup and hold arcs carry the block's derates already. A top that derates every cell
@@ -275,13 +274,13 @@ corrections, and points b and c test them elsewhere in the tables.
      - +0.04
      - 0.76
      - +0.04
-     - 0.77
+     - 0.79
    * - SS
      - c (80 ps, 10 ps, 40 fF)
      - +0.04
      - 0.89
      - +0.04
-     - 1.17
+     - 1.18
    * - FF
      - b
      - +0.05
@@ -331,13 +330,14 @@ Read in a session with nothing of the sign-off command, the files time every por
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
 pessimism removal is off in both (``make views`` in release 1.2, as in release 1.0). With it
 on, the sign-off constraints' reference register shares the block's clock tree with the
-launching registers and earns up to 25.9 ps of credit at the outputs at SS in the base and
-24.2 ps in the final revision (release 1.0: 35.6 and 16.4 ps), which the plain numbers do not.
-The standalone files are that much more pessimistic at the outputs.
+launching registers and earns credit at the outputs, which the plain numbers do not. At SS it
+reaches 25.9 ps in the base in both modes, and 12.9 ps in the functional mode and 19.7 ps in
+scan shift in the final revision (release 1.0: 35.6 and 16.4 ps). The standalone files are
+that much more pessimistic at the outputs.
 
 At SS, in the router's extraction, the base keeps 17.9 ps of setup slack at its worst port
 under the standalone file (``dma3_seg_ready``, an input). The final revision has none left.
-Eight of its ports read below zero:
+Seven of its ports read below zero:
 
 .. list-table:: Final revision, SS, router's extraction, ports with negative setup slack in ps
    :header-rows: 1
@@ -345,34 +345,31 @@ Eight of its ports read below zero:
    * - port
      - standalone constraints
      - sign-off constraints, with the credit
-   * - ``dma0_seg_ready``
-     - -8.0
-     - -8.0
-   * - ``dma1_seg_ready``
-     - -4.3
-     - -4.3
-   * - ``dma3_seg_ready``
-     - -3.3
-     - -3.3
    * - ``dma2_seg_ready``
-     - -2.5
-     - -2.5
+     - -8.2
+     - -8.2
+   * - ``dma0_seg_ready``
+     - -4.8
+     - -4.8
+   * - ``dma1_seg_ready``
+     - -1.7
+     - -1.7
+   * - ``dma3_seg_ready``
+     - -0.2
+     - -0.2
    * - ``dma3_seg_data[10]``
      - -4.8
      - +2.8
    * - ``dma3_seg_data[6]``
-     - -3.2
-     - +4.3
+     - -3.0
+     - +4.6
    * - ``dma3_seg_data[4]``
-     - -1.4
-     - +6.1
-   * - ``dma1_seg_data[8]``
-     - -1.0
-     - +6.6
+     - -0.3
+     - +7.3
 
 The four ``seg_ready`` inputs read the same under both files, so the plain numbers cost them
 nothing. The outputs are lifted by the sign-off constraints' credit. Sign-off's slack check,
-with its own extraction, gives the final revision +2.0 ps of setup on this layout, and its worst
+with its own extraction, gives the final revision +2.4 ps of setup on this layout, and its worst
 paths are these segment inputs. A top that times the final revision from the views will see
 these inputs short by up to 8 ps at SS, and must allow for that in its own budget. Release 1.0
 kept 4.9 ps (base) and 2.3 ps (final revision) at its worst ports.
@@ -477,15 +474,15 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - 494.0
      - 487.7
 
-Both tables come from ``make integration`` on release 1.2's views. On release 1.0's views
-(runs R5 and F6) the same example read the base's path into the block at 619.0 ps of setup and
--123.8 ps of hold in the model. The model's setup arc at ``desc_valid`` is 89 ps larger in
-release 1.2 (174.6 against 85.2 ps at the smallest slews), and its earliest clock arrival
-41 ps earlier (212.5 against 253.1 ps). The rest of the difference lies in the input path's own
-delay, which was not traced further. The hold miss into the block is the top's. Its registers
-are clocked at the root, ahead of the block's registers by the insertion delay given above, and
-a top must balance its tree to that delay. The two readings differ by 4.5 to 12.0 ps in both
-revisions. In the flat run the nets that cross the block's ports, ``clk`` among them, carry no
-parasitics, because the block's parasitics are read below its instance and those nets belong
-to the top there. The comparison is therefore indicative only. The per-arc check of the models
-is the one that holds them to the block's timing.
+Both tables come from ``make integration`` on release 1.2's views, those of release run RL4.
+On release 1.0's views (runs R5 and F6) the same example read the base's path into the block at
+619.0 ps of setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid``
+is 89 ps larger in release 1.2 (174.6 against 85.2 ps at the smallest slews), and its earliest
+clock arrival 41 ps earlier (212.5 against 253.1 ps). The rest of the difference lies in the
+input path's own delay, which was not traced further. The hold miss into the block is the
+top's. Its registers are clocked at the root, ahead of the block's registers by the insertion
+delay given above, and a top must balance its tree to that delay. The two readings differ by
+4.5 to 12.0 ps in both revisions. In the flat run the nets that cross the block's ports,
+``clk`` among them, carry no parasitics, because the block's parasitics are read below its
+instance and those nets belong to the top there. The comparison is therefore indicative only.
+The per-arc check of the models is the one that holds them to the block's timing.
