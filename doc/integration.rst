@@ -371,7 +371,7 @@ The four ``seg_ready`` inputs read the same under both files, so the plain numbe
 nothing. The outputs are lifted by the sign-off constraints' credit. Sign-off's slack check,
 with its own extraction, gives the final revision +2.4 ps of setup on this layout, and its worst
 paths are these segment inputs. A top that times the final revision from the views will see
-these inputs short by up to 8 ps at SS, and must allow for that in its own budget. Release 1.0
+these inputs short by up to 8.2 ps at SS, and must allow for that in its own budget. Release 1.0
 kept 4.9 ps (base) and 2.3 ps (final revision) at its worst ports.
 
 SRAM macros
