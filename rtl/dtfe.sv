@@ -213,6 +213,8 @@ module dtfe
   run_start_t         bank_write_start [BANKS];
   run_t               bank_read_run [BANKS];
   run_start_t         bank_read_start [BANKS];
+  logic [7:0]         pin_lookup_handle [PORTS];
+  logic [PORTS-1:0]   pin_lookup_valid;
   logic [7:0]         lookup_handle [PORTS];
   logic [PORTS-1:0]   lookup_valid;
   logic [7:0]         lookup_first_chunk [PORTS];
@@ -260,6 +262,8 @@ module dtfe
     .bank_write_start   (bank_write_start),
     .bank_read_run      (bank_read_run),
     .bank_read_start    (bank_read_start),
+    .pin_lookup_handle  (pin_lookup_handle),
+    .pin_lookup_valid   (pin_lookup_valid),
     .lookup_handle      (lookup_handle),
     .lookup_valid       (lookup_valid),
     .lookup_first_chunk (lookup_first_chunk),
@@ -368,6 +372,8 @@ module dtfe
       .seg_data           (port_seg_data[port]),
       .seg_last           (port_seg_last[port]),
       .seg_error          (port_seg_error[port]),
+      .pin_lookup_handle  (pin_lookup_handle[port]),
+      .pin_lookup_valid   (pin_lookup_valid[port]),
       .lookup_handle      (lookup_handle[port]),
       .lookup_valid       (lookup_valid[port]),
       .lookup_first_chunk (lookup_first_chunk[port]),

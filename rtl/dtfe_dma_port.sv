@@ -20,6 +20,8 @@ module dtfe_dma_port
   output logic        seg_error,
 
   // HANDLE AND CHUNK LOOKUPS
+  output logic [7:0]  pin_lookup_handle,
+  input  logic        pin_lookup_valid,
   output logic [7:0]  lookup_handle,
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_first_chunk,
@@ -61,6 +63,8 @@ module dtfe_dma_port
     .req_ready         (req_ready),
     .req_handle        (req_handle),
     .req_run           (req_run),
+    .pin_lookup_handle (pin_lookup_handle),
+    .pin_lookup_valid  (pin_lookup_valid),
     .invalidate        (invalidate),
     .invalidate_handle (bcast_handle),
     .pop               (head_advance),

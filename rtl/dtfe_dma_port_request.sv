@@ -9,6 +9,10 @@ module dtfe_dma_port_request (
   input  logic [7:0]  req_handle,
   input  logic [10:0] req_run,
 
+  // VALID BIT OF THE HANDLE IN THE PIN REGISTER
+  output logic [7:0]  pin_lookup_handle,
+  input  logic        pin_lookup_valid,
+
   // INVALIDATION BROADCAST
   input  logic        invalidate,
   input  logic [7:0]  invalidate_handle,
@@ -43,6 +47,8 @@ module dtfe_dma_port_request (
     pin_run <= req_run;
   end
 
+  assign pin_lookup_handle = pin_handle;
+
   // QUEUE
   logic [DEPTH-1:0] entry_valid;
   logic [7:0]       entry_handle [DEPTH];
@@ -66,9 +72,11 @@ module dtfe_dma_port_request (
   entry_t           next_entry [DEPTH];
   logic [DEPTH-1:0] below_valid;
 
+  // A request whose handle is not valid in the cycle after it is taken is marked here, so that
+  // a commit that takes the same handle before the request reaches the head cannot answer it.
   always_comb begin
     incoming = '{valid: pin_valid, handle: pin_handle, run: pin_run,
-                 killed: invalidate & (invalidate_handle == pin_handle)};
+                 killed: ~pin_lookup_valid | (invalidate & (invalidate_handle == pin_handle))};
 
     for (int i = 0; i < DEPTH; i++) begin
       marked[i] = '{valid: entry_valid[i], handle: entry_handle[i], run: entry_run[i],

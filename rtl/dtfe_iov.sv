@@ -33,6 +33,8 @@ module dtfe_iov
   output run_start_t       bank_read_start [BANKS],
 
   // PORT LOOKUPS
+  input  logic [7:0]       pin_lookup_handle [PORTS],
+  output logic [PORTS-1:0] pin_lookup_valid,
   input  logic [7:0]       lookup_handle [PORTS],
   output logic [PORTS-1:0] lookup_valid,
   output logic [7:0]       lookup_first_chunk [PORTS],
@@ -127,6 +129,8 @@ module dtfe_iov
     .set_first_chunk    (commit_first_chunk),
     .clear_valid        (clear_valid),
     .clear_handle       (clear_handle),
+    .pin_lookup_handle  (pin_lookup_handle),
+    .pin_lookup_valid   (pin_lookup_valid),
     .lookup_handle      (lookup_handle),
     .lookup_valid       (lookup_valid),
     .lookup_first_chunk (lookup_first_chunk),

@@ -13,6 +13,8 @@ module dtfe_iov_handles
   input  logic [7:0]       clear_handle,
 
   // PORT LOOKUPS
+  input  logic [7:0]       pin_lookup_handle [PORTS],
+  output logic [PORTS-1:0] pin_lookup_valid,
   input  logic [7:0]       lookup_handle [PORTS],
   output logic [PORTS-1:0] lookup_valid,
   output logic [7:0]       lookup_first_chunk [PORTS],
@@ -64,6 +66,7 @@ module dtfe_iov_handles
 
   // LOOKUPS
   for (genvar port = 0; port < PORTS; port++) begin : g_lookup
+    assign pin_lookup_valid[port] = valid[pin_lookup_handle[port]];
     assign lookup_valid[port] = valid[lookup_handle[port]];
     assign lookup_first_chunk[port] = first_chunk[lookup_handle[port]];
   end
