@@ -6,8 +6,8 @@ it and worked concrete cases through it. The first review found R1 to R20, the s
 S6. The final revision's part of the plan, the subarray constructor, had a review of its own
 with the base's specification at hand, which found F1 to F6. The DMA ports' run-count check,
 which later stopped reading the handle directory, had a review of the changed RTL with the
-specification, which found D1 to D3 and no case of wrong data. Every finding but D3 is fixed
-in the specification. The table gives the failing case, its severity, the fix and the test or
+specification, which found D1 to D3. D3 is fixed in the RTL and every other finding in the
+specification. The table gives the failing case, its severity, the fix and the test or
 run that covers it.
 
 Bench runs are named by the plusargs of the top testbench (``+test=workload``,
@@ -365,15 +365,16 @@ cases. Runs of the flow are named by their record.
      - none
      - not run
    * - D3
-     - A request taken at the edge that ends an invalidation's broadcast cycle enters the pin
-       register after the broadcast, so it is not marked. Held in the queue by
-       ``seg_ready`` until a new commit takes the same handle, it is looked up then and
-       returns the new type's run, which the interface forbids for a request taken before the
-       INVALIDATE access completes. Found by reading the RTL, not simulated.
+     - A request taken after an invalidation's broadcast cycle, and before the INVALIDATE
+       access completes, carries no mark. Held in the queue by ``seg_ready`` until a new
+       commit takes the same handle, it is looked up at the head only then and returns the
+       new type's run, which the interface forbids.
      - serious
-     - none yet: open, listed in the README
-     - none
-     - not run
+     - The pin register reads the handle's valid bit, and a request whose handle is not
+       valid in the cycle after it is taken enters the queue marked for an error segment.
+     - ``+test=review`` (a request taken at each clk edge of an INVALIDATE, answered after a
+       new commit takes the handle)
+     - passed in bench run B8 on both revisions
 
 Surviving mutants
 -----------------

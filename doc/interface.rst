@@ -253,9 +253,8 @@ both for the handle and for the free space. The run count and FULL follow from t
 reference model with the same view of the valid handles and the free map.
 
 A type becomes visible at its completion. A DMA request taken at or after the clock edge
-that samples ``desc_done_valid`` high sees the new type. A request taken earlier gets either
-an error segment or the new type, because its handle is looked up when it reaches the head
-of the port's queue, which may be after the completion.
+that samples ``desc_done_valid`` high sees the new type. A request for its handle taken
+earlier, while the handle is not valid, gets an error segment.
 
 Subarray descriptors (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +295,7 @@ high the segments of one run come on consecutive cycles.
 The port answers with one error segment instead (``dmaP_seg_error`` and ``dmaP_seg_last``
 high, data zero) when any of these holds:
 
-* the handle is not valid when the request is looked up;
+* the handle is not valid in the cycle after the request is taken;
 * the run index is at or past the handle's run count;
 * the run-start word's owner differs from the handle;
 * an invalidation of the handle reaches the port before the request has read its bank.
@@ -340,9 +339,10 @@ Requests meet on a bank and on a handle. The outcome, or the freedom of order, i
        way, because the chunk is still free. A request never returns a run of another
        handle, because the owner is checked.
    * - an invalidation meets requests in flight for its handle
-     - A request taken after the INVALIDATE access completes gets an error segment. A
-       request taken before gets either its whole run or one error segment, never part of a
-       run and never another type's runs. Segments of a run already read may still leave
+     - A request taken after the INVALIDATE access completes, and before a new commit of the
+       handle completes, gets an error segment, however long it waits in the port. A request
+       taken before gets either its whole run or one error segment, never part of a run and
+       never another type's runs. Segments of a run already read may still leave
        the port after the access completes, and they are correct.
    * - an invalidation meets a commit
      - An invalidation of another handle goes ahead. The handle that the commit takes is not
@@ -351,7 +351,7 @@ Requests meet on a bank and on a handle. The outcome, or the freedom of order, i
        type. A commit that reaches the run writer while chunks are being freed waits for them.
    * - re-commit of a handle
      - After an invalidation completes, the next commit may take the same handle. Requests
-       for it get error segments until that commit completes and its runs from then on,
+       for it taken before that commit completes get error segments and later ones its runs,
        never the old type's runs, because the old chunks are free or hold the new owner's
        runs and fills.
    * - STATUS or ERRORS read during a commit
@@ -415,7 +415,8 @@ An access completes with ``apb_slverr``, and changes nothing, when:
        255), [31:16] commits completed with OK (wraps)
 
 A write to INVALIDATE completes once the handle's valid bit is clear. From then on every new
-request for the handle gets an error segment, and its chunks are free within a few cycles.
+request for the handle gets an error segment until a commit that takes the handle again
+completes, and its chunks are free within a few cycles.
 A write for a handle that is not valid completes with OKAY and does nothing, so a repeated
 invalidation is harmless. STATUS bit 18 is 1 from the write of a commit's first run to its
 completion, and 0 at all other times, also while the descriptor's beats are received. A first

@@ -559,8 +559,10 @@ the handle before the bank read gives one segment with ``seg_error`` and ``seg_l
 zero data. Each port answers its requests in order.
 
 Each port (``u_dma_port[p]``) takes a request into its pin register and a queue of three.
-The head of the queue reads the handle's valid bit and first chunk from flops and forms the
-absolute row. The index register asks the crossbar for the bank, and as the request leaves
+In the pin register the request reads its handle's valid bit, and a request whose handle is
+not valid is marked for an error segment, so that a commit that takes the handle while the
+request waits in the queue cannot answer it. The head of the queue reads the handle's valid
+bit and first chunk from flops and forms the absolute row. The index register asks the crossbar for the bank, and as the request leaves
 it, reads the chunk's bit in the allocator's free map. The run count itself is never read. A
 run at or past it lies in a free chunk, in a chunk of another handle, whose run-start owner
 differs, or in a slot of the handle's last chunk that holds a fill of count 0. So the port
