@@ -90,6 +90,10 @@ export ECO_TIMING_TCL = tools/hooks/eco_timing.tcl
 # setup, and sign-off's slack check then read +6.5 and +10.2 ps (base), +8.8 and +9.4 ps (final revision).
 export ECO_VT_HOLD = 11
 export ECO_VT_SETUP = 7
+# Paths from input ports aim at 25 ps in the setup swaps, since sign-off counts the port budgets from its own
+# mean clock arrival: it read the base's dma0_seg_ready paths 17 ps below the router's extraction (run H13,
+# +11.3 ps in the flow, -5.9 ps in sign-off). The final revision sets its own aim.
+export ECO_VT_SETUP_INPUTS = 25
 # Before that repair, the leaves whose port registers come more than ECO_VT_OFFSET ps after the mean clock
 # arrival can take the fastest flavor, and the repair then mends the paths that this costs. The base leaves
 # it empty (run H9), and the final revision sets its own. In the base, three DMA segment leaves as SLVT took
