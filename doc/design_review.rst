@@ -379,9 +379,10 @@ cases. Runs of the flow are named by their record.
 Surviving mutants
 -----------------
 
-The mutant check runs in ``make bench`` on each revision. Bench run B7 (base) and bench run
-B7 (final revision) are its runs at commit 475f08e, with the first draw and with the second
-(``--seed 2``). Mutant numbers below are those of the draw's own table.
+The mutant check runs in ``make bench`` on each revision. Bench run B8 is its run at commit
+a80a0a8 on both revisions, with the first draw, and the check alone with the second
+(``--seed 2``). Mutant numbers below are those of the draw's own table. Both draws gave the
+same figures and survivors as in bench run B7 (commit 475f08e).
 
 .. list-table::
    :header-rows: 1
@@ -391,22 +392,22 @@ B7 (final revision) are its runs at commit 475f08e, with the first draw and with
      - all modules
      - control logic
      - survivors
-   * - B7 (base)
+   * - B8 (base)
      - first
      - 28 of 30
      - 17 of 20
      - 13, 30, 91, 107, 110
-   * - B7 (base)
+   * - B8 (base)
      - second
      - 27 of 30
      - 19 of 20
      - 4, 8, 24, 93
-   * - B7 (final revision)
+   * - B8 (final revision)
      - first
      - 28 of 30
      - 18 of 20
      - 13, 31, 91, 109
-   * - B7 (final revision)
+   * - B8 (final revision)
      - second
      - 27 of 30
      - 18 of 20
