@@ -329,7 +329,8 @@ def main():
                   "scan_en reaches every SE, in true polarity" if not missing else f"{len(missing)} SE pins off scan_en, such as {missing[0]}")
 
     # CHAINS
-    # The chains' ends pass AND gates whose other input is test_mode in true polarity.
+    # The chains' ends pass AND gates whose other input is test_mode in true polarity. Timing repair
+    # may swap the gate's two inputs, so the chain can enter on either.
     test_mode_nets = set()
     frontier = [(net, 0) for net, conns in design["nets"].items() if ("PIN", "test_mode") in conns]
     seen = set(frontier)
@@ -345,7 +346,8 @@ def main():
                 frontier.append(out)
 
     def test_mode_gate(inst, pin, master):
-        return master.startswith("AND2") and pin == "A" and driver_of.get((inst, "B")) in test_mode_nets
+        other = {"A": "B", "B": "A"}.get(pin)
+        return master.startswith("AND2") and other is not None and driver_of.get((inst, other)) in test_mode_nets
 
     def reachable(net, want):
         """Pins of the wanted kind that the net reaches through buffers, inverters and test-mode gates."""
