@@ -22,7 +22,8 @@ Revisions
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
      - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1;
-       runs RL3 and RL4 on layout run H12 in release 1.2)
+       runs RL3 and RL4 on layout run H12 in release 1.2; run RL5 on layout run H13 in
+       release 1.3, commit 888e6f8)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
      - signed off in release 1.0 (run SF3 on layout run F6), 1.1 (run RL2 on layout run H11)
@@ -34,16 +35,18 @@ encoding is approved, and the base if it is not: the base ends a descriptor that
 subarray node with FORMAT. Either replaces the other with no change to the top's floorplan,
 routing or power hookup. In release 1.0 the final revision kept less margin: +4.6 ps of setup
 at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 ps, of 42.4 ps
-allowed. Release 1.2's layouts come from layout run H12. The final revision is routed as ECO
-trial E10, whose split of the clock pins by place mended the slew on which release run RL3 had
-failed it. The base's ECO stage puts back the buffers that timing repair had taken from two input
-ports (``desc_data[6]`` and ``dma0_req_valid``), as the run record of H12 describes (section
-Port buffers of the base). The two layouts keep +14.3 ps (base) and +2.4 ps (final revision)
-of setup in sign-off's slack check, and port registers within 30.6 ps and 40.7 ps of the mean
-clock arrival in the own port-clock check at SS. The final revision is again the tighter of
-the two, and its setup margin is below 1.0's. The figures below are release 1.2's, from the
-views and reports of release run RL4 (commit 9d31a00), except where a figure names release
-1.0, whose views come from its commit, dfddc4e (layout runs R5 and F6).
+allowed. Release 1.3's layouts come from layout run H13, which laid both revisions out again
+after a mend of the DMA ports, in the same outline and with the same pins, pin order and macro
+placement. The base's ECO stage now aims at 25 ps on paths from input ports (ECO trial E13),
+and the final revision's ECO settings are those of release 1.2. Release run RL5 rebuilt both
+layouts from the RTL, with routed DEFs of md5 ``4475a519`` (base) and ``d230e567`` (final
+revision), the same as H13's. The two layouts keep +2.6 ps (base) and +16.8 ps (final
+revision) of setup in sign-off's slack check, and port registers within 34.3 ps and 40.8 ps
+of the mean clock arrival in the own port-clock check at SS. The base is now the tighter of
+the two on setup, and its margin is below release 1.0's. The final revision still has the
+larger port-register offset. The figures below are release 1.3's, from the views and reports
+of release run RL5 (commit 888e6f8), except where a figure names release 1.0, whose views
+come from its commit, dfddc4e (layout runs R5 and F6).
 
 Pins
 ----
@@ -90,17 +93,17 @@ Clocks and resets
      - notes
    * - ``clk``
      - 847 ps
-     - 213 to 354 ps (base), 229 to 363 ps (final); 1.0: 253 to 375 and 252 to 371
+     - 250 to 432 ps (base), 243 to 357 ps (final); 1.0: 253 to 375 and 252 to 371
      - core clock, also the scan clock of chains 0 to 7 in shift (10 ns)
    * - ``pclk``
      - 10 ns
-     - 45 to 58 ps (base), 52 to 65 ps (final); 1.0: 50 to 61 and 76 to 90
+     - 51 to 68 ps (base), 68 to 91 ps (final); 1.0: 50 to 61 and 76 to 90
      - APB clock, asynchronous to ``clk``, scan clock of chain 8
 
 The insertion delays are those of the timing model at a clock slew of 0, derates included.
-The port budgets count from the mean arrival at the registers, 280.6 ps on ``clk`` and
-70.2 ps on ``pclk`` at SS in the base, and 298.1 ps and 80.7 ps in the final revision (the own
-port-clock check in release 1.2; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
+The port budgets count from the mean arrival at the registers, 316.7 ps on ``clk`` and
+77.9 ps on ``pclk`` at SS in the base, and 311.2 ps and 98.9 ps in the final revision (the own
+port-clock check in release 1.3; 319.4 and 318.2 ps on ``clk`` in release 1.0), so a top
 that balances its clock to the block's ``clk`` pin should aim the launching and capturing
 registers at that arrival.
 
@@ -152,13 +155,12 @@ south over the whole die. The top connects to them from above, along their lengt
 
 Release 1.0's layouts drew 127.1 mW (base, sign-off runs S6 and RL1) and 129.3 mW (final
 revision, SF3 and RL1) at SS (0.63 V, 100 C) on the workload run, about 202 and 205 mA. Release
-1.2's draw 127.0 mW and 128.5 mW, about 202 and 204 mA, in the sign-off command's power check of
-release run RL4. The static drop with ideal supplies at the M9 pins was 6.56 mV on ``VDD``
-(1.04%) and 5.77 mV on ``VSS`` (0.92%) in release 1.0. In release 1.2 (run RL4) it is 6.56 mV
-in the base and 6.57 mV in the final revision on ``VDD`` (1.04%), and 5.77 mV in both on
-``VSS`` (0.92%). The specification's limit of 3% a rail (18.9 mV) is shared between the levels,
-since their drops add, so at those drops the top may spend at most 12.3 mV on ``VDD`` and
-13.1 mV on ``VSS`` from its bumps to the block's pins. In both revisions of release 1.2 the
+1.3's draw 126.8 mW and 128.4 mW, about 201 and 204 mA, in the sign-off command's power check of
+release run RL5. The static drop with ideal supplies at the M9 pins is 6.56 mV on ``VDD``
+(1.04%) and 5.77 mV on ``VSS`` (0.92%) in both revisions of release 1.3 (run RL5), as it was in
+release 1.0. The specification's limit of 3% a rail (18.9 mV) is shared between the
+levels, since their drops add, so at those drops the top may spend at most 12.3 mV on ``VDD``
+and 13.1 mV on ``VSS`` from its bumps to the block's pins. In both revisions of release 1.3 the
 worst drop sits at a run-start bank near the south edge (``u_iov/u_start_bank2`` on ``VDD`` and
 ``u_iov/u_start_bank0`` on ``VSS``).
 
@@ -168,7 +170,7 @@ once more by the specification's figure for IR (3.0 mW a 256x128 macro, 1.8 mW a
 1.1 mW a 256x32 at full clock), which the limits add to every instance. The static drop rests
 on that total. The split, from the sign-off command's power report and its table of
 instances (``make power-split``, ``flow/power_split.py``; release 1.0 from run RL1, whose totals
-equal those of S6 and SF3, release 1.2 from release run RL4), with the current of each part at
+equal those of S6 and SF3, release 1.3 from release run RL5), with the current of each part at
 0.63 V:
 
 .. list-table::
@@ -176,29 +178,29 @@ equal those of S6 and SF3, release 1.2 from release run RL4), with the current o
 
    * - part
      - base, 1.0 (RL1)
-     - base, 1.2 (RL4)
+     - base, 1.3 (RL5)
      - final revision, 1.0 (RL1)
-     - final revision, 1.2 (RL4)
+     - final revision, 1.3 (RL5)
    * - total, on which the static drop rests
      - 127.1 mW, 202 mA
-     - 127.0 mW, 202 mA
+     - 126.8 mW, 201 mA
      - 129.3 mW, 205 mA
-     - 128.5 mW, 204 mA
+     - 128.4 mW, 204 mA
    * - standard cells
      - 16.4 mW, 26.0 mA
-     - 16.3 mW, 25.8 mA
+     - 16.1 mW, 25.6 mA
      - 18.5 mW, 29.4 mA
-     - 17.8 mW, 28.2 mA
+     - 17.6 mW, 28.0 mA
    * - of these: sequential, clock tree and gates, combinational
      - 10.1, 4.7, 1.6 mW
-     - 9.6, 4.8, 1.8 mW
+     - 9.6, 4.8, 1.7 mW
      - 11.5, 5.3, 1.7 mW
-     - 11.1, 4.9, 1.8 mW
+     - 11.0, 4.9, 1.7 mW
    * - of these: leakage; hold-repair cells
      - 1.1 mW; 0.04 mW
-     - 1.3 mW; 0.02 mW
+     - 1.2 mW; 0.03 mW
      - 1.3 mW; 0.03 mW
-     - 1.4 mW; 0.01 mW
+     - 1.3 mW; 0.01 mW
    * - SRAMs, Liberty clock-pin energy
      - 69.6 mW, 110.5 mA
      - 69.6 mW, 110.5 mA
@@ -211,14 +213,14 @@ equal those of S6 and SF3, release 1.2 from release run RL4), with the current o
      - 41.1 mW, 65.2 mA
    * - standard cells with the specification's SRAM figures alone
      - 57.5 mW, 91.3 mA
-     - 57.4 mW, 91.1 mA
+     - 57.2 mW, 90.8 mA
      - 59.6 mW, 94.7 mA
-     - 58.9 mW, 93.5 mA
+     - 58.7 mW, 93.2 mA
 
 Both SRAM parts are estimates: the macros have typical views only, whose clock-pin energy is
 not a characterised figure of a real memory, and the specification's figures are planning
 values. For the top's grid, take the block at the total that its drop is computed at (about
-202 mA for the base and 204 mA for the final revision in release 1.2), which holds both SRAM
+201 mA for the base and 204 mA for the final revision in release 1.3), which holds both SRAM
 parts and so errs high. Where the top knows its memories' real figures, it can replace the two
 SRAM rows with them and keep the standard-cell row, which is the block's own.
 
@@ -238,8 +240,8 @@ model writer was seen to leave out three things:
   own derates, 1.05 on late and 0.95 on early times, which gives the block's derated
   arrival exactly, since every delay on those paths is derated alike.
 * The writer follows no cell arc that starts at an output pin, such as a full adder's carry
-  output into its sum output. In release 1.2 port paths through such a cell read up to 6.8 ps
-  fast in the base and 10.9 ps in the final revision (``dma1_req_valid``, setup, SS; release
+  output into its sum output. In release 1.3 port paths through such a cell read up to 3.4 ps
+  fast in the base and 3.6 ps in the final revision (``dma0_req_valid``, setup, SS; release
   1.0: 4.9 and 12.1 ps at ``dma0_req_valid``).
 * At input ports with a large net capacitance the setup tables rise too little with the
   input slew, by up to 2 ps at ``dma0_req_valid`` (13.5 fF) in release 1.0's base.
@@ -247,9 +249,9 @@ model writer was seen to leave out three things:
 Each constraint table is raised, column by column, to the block's own timing at its data
 slew where that is higher. The resets' arcs come from the block's one-period bound, which
 ignores clock latency, so they are raised at every clock slew. The model file lists every
-raised arc in a comment at its top: in release 1.2, 53 arcs at SS in the base and 25 in the
-final revision, the largest of them on the resets (``rst_n`` up to 230.6 and 237.1 ps,
-``presetn`` up to 47.2 and 53.2 ps).
+raised arc in a comment at its top: in release 1.3, 24 arcs at SS in the base and 29 in the
+final revision, the largest of them on the resets (``rst_n`` up to 255.1 and 247.8 ps,
+``presetn`` up to 54.2 and 68.8 ps).
 
 The setup and hold arcs carry the block's derates already. A top that derates every cell
 delay must therefore leave the block's instance at a derate of 1.0, or it counts them
@@ -260,7 +262,7 @@ models with the block's own timing of the same database at that corner, and fail
 arc that reads optimistic by more than 1 ps. Points a and d5 to d320 set the table
 corrections, and points b and c test them elsewhere in the tables.
 
-.. list-table:: Model against the block, worst arc in ps (release 1.2)
+.. list-table:: Model against the block, worst arc in ps (release 1.3)
    :header-rows: 1
 
    * - corner
@@ -272,33 +274,33 @@ corrections, and points b and c test them elsewhere in the tables.
    * - SS
      - b (40 ps, 40 ps, 20 fF)
      - +0.04
-     - 0.76
+     - 0.71
      - +0.04
-     - 0.79
+     - 0.80
    * - SS
      - c (80 ps, 10 ps, 40 fF)
      - +0.04
-     - 0.89
+     - 1.14
      - +0.04
-     - 1.18
+     - 0.92
    * - FF
      - b
-     - +0.05
-     - 0.47
      - +0.04
-     - 0.59
+     - 0.55
+     - +0.05
+     - 0.46
    * - FF
      - c
-     - +0.05
-     - 0.53
      - +0.04
-     - 0.64
+     - 0.61
+     - +0.04
+     - 0.56
 
 Points give the clock slew, the data slew and the top's load. The model's output tables
 take the total net capacitance, which includes the block pin's own capacitance, so a load of
-10 fF at the top is read at 10 fF plus that pin capacitance (1.47 fF at ``desc_ready`` in the
-base). Reading the table at 10 fF alone shows the arc 4 to 5 ps fast, which is what an earlier
-comparison took for optimism.
+10 fF at the top is read at 10 fF plus that pin capacitance (1.54 fF at ``desc_ready`` in the
+base of release 1.3). Reading the table at 10 fF alone shows that arc 3.0 to 4.3 ps fast, which
+is what an earlier comparison took for optimism.
 
 These are not in the models:
 
@@ -323,56 +325,51 @@ delay is a plain number relative to the clock at its pin. The budget counts from
 register whose arrival lies nearest the mean arrival of all registers, with that register's
 own early and late arrival, so an input's ``-max`` delay is the budget plus the late arrival
 and an output's ``-max`` delay is the budget less the early arrival. At SS in the base, the
-descriptor stream's 340 ps become 641.327 ps on inputs and 80.152 ps on outputs (release 1.0:
-682.686 and 43.876 ps, from its later clock tree).
+descriptor stream's 340 ps become 679.445 ps on inputs and 45.971 ps on outputs in release 1.3
+(release 1.0: 682.686 and 43.876 ps, from its slightly later clock tree).
 
 Read in a session with nothing of the sign-off command, the files time every port within
 0.001 ps of the sign-off constraints in both modes and at every corner, when common path
-pessimism removal is off in both (``make views`` in release 1.2, as in release 1.0). With it
+pessimism removal is off in both (``make views`` in release 1.3, as in release 1.0). With it
 on, the sign-off constraints' reference register shares the block's clock tree with the
 launching registers and earns credit at the outputs, which the plain numbers do not. At SS it
-reaches 25.9 ps in the base in both modes, and 12.9 ps in the functional mode and 19.7 ps in
-scan shift in the final revision (release 1.0: 35.6 and 16.4 ps). The standalone files are
-that much more pessimistic at the outputs.
+reaches 23.0 ps in the functional mode and 31.1 ps in scan shift in the base, and 21.6 ps and
+35.2 ps in the final revision (release 1.0: 35.6 and 16.4 ps). The standalone files are that
+much more pessimistic at the outputs.
 
-At SS, in the router's extraction, the base keeps 17.9 ps of setup slack at its worst port
-under the standalone file (``dma3_seg_ready``, an input). The final revision has none left.
-Seven of its ports read below zero:
+At SS, in the router's extraction, every port of both revisions keeps positive setup slack
+under the standalone files. The worst five are the same inputs in both:
 
-.. list-table:: Final revision, SS, router's extraction, ports with negative setup slack in ps
+.. list-table:: SS, router's extraction, worst ports, setup slack in ps (release 1.3)
    :header-rows: 1
 
    * - port
-     - standalone constraints
-     - sign-off constraints, with the credit
-   * - ``dma2_seg_ready``
-     - -8.2
-     - -8.2
+     - base
+     - final revision
    * - ``dma0_seg_ready``
-     - -4.8
-     - -4.8
+     - 12.1
+     - 17.9
    * - ``dma1_seg_ready``
-     - -1.7
-     - -1.7
+     - 10.5
+     - 20.7
+   * - ``dma2_seg_ready``
+     - 3.5
+     - 19.8
    * - ``dma3_seg_ready``
-     - -0.2
-     - -0.2
-   * - ``dma3_seg_data[10]``
-     - -4.8
-     - +2.8
-   * - ``dma3_seg_data[6]``
-     - -3.0
-     - +4.6
-   * - ``dma3_seg_data[4]``
-     - -0.3
-     - +7.3
+     - 11.0
+     - 22.5
+   * - ``desc_valid``
+     - 14.6
+     - 19.5
 
-The four ``seg_ready`` inputs read the same under both files, so the plain numbers cost them
-nothing. The outputs are lifted by the sign-off constraints' credit. Sign-off's slack check,
-with its own extraction, gives the final revision +2.4 ps of setup on this layout, and its worst
-paths are these segment inputs. A top that times the final revision from the views will see
-these inputs short by up to 8.2 ps at SS, and must allow for that in its own budget. Release 1.0
-kept 4.9 ps (base) and 2.3 ps (final revision) at its worst ports.
+These inputs read the same under the sign-off constraints, since the credit lifts only the
+outputs, and every other port keeps about 30 ps or more. Sign-off's slack check, with its own
+extraction, reads the base's worst path from ``dma2_seg_ready`` (into DMA port 2's FIFO read
+select) at +2.6 ps, 0.9 ps below the views. It reads the final revision's worst path, from a
+node buffer read into the walker, at +16.8 ps, which is an estimate, since the path starts at
+an SRAM macro with a typical view only. A top that times the base from the views will see
+``dma2_seg_ready`` that much better than sign-off does, and must allow for it in its own budget.
+Release 1.0 kept 4.9 ps (base) and 2.3 ps (final revision) at its worst ports.
 
 SRAM macros
 -----------
@@ -443,17 +440,17 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 523.3
-     - 514.2
+     - 557.0
+     - 550.4
    * - into the block, hold
-     - -45.1
-     - -34.2
+     - -72.0
+     - -63.9
    * - out of the block, setup
-     - 237.7
-     - 249.6
+     - 214.2
+     - 223.7
    * - out of the block, hold
-     - 443.6
-     - 434.1
+     - 418.8
+     - 411.6
 
 .. list-table:: Final revision, SS, slack in ps
    :header-rows: 1
@@ -462,27 +459,28 @@ and time. It is not a sign-off check, since the top has no wires of its own.
      - model
      - netlist and parasitics
    * - into the block, setup
-     - 534.8
-     - 530.3
+     - 549.0
+     - 541.6
    * - into the block, hold
-     - -84.2
-     - -77.8
+     - -79.6
+     - -69.8
    * - out of the block, setup
-     - 181.0
-     - 189.6
+     - 205.5
+     - 217.4
    * - out of the block, hold
-     - 494.0
-     - 487.7
+     - 430.8
+     - 421.4
 
-Both tables come from ``make integration`` on release 1.2's views, those of release run RL4.
-On release 1.0's views (runs R5 and F6) the same example read the base's path into the block at
-619.0 ps of setup and -123.8 ps of hold in the model. The model's setup arc at ``desc_valid``
-is 89 ps larger in release 1.2 (174.6 against 85.2 ps at the smallest slews), and its earliest
-clock arrival 41 ps earlier (212.5 against 253.1 ps). The rest of the difference lies in the
-input path's own delay, which was not traced further. The hold miss into the block is the
-top's. Its registers are clocked at the root, ahead of the block's registers by the insertion
-delay given above, and a top must balance its tree to that delay. The two readings differ by
-4.5 to 12.0 ps in both revisions. In the flat run the nets that cross the block's ports,
-``clk`` among them, carry no parasitics, because the block's parasitics are read below its
-instance and those nets belong to the top there. The comparison is therefore indicative only.
-The per-arc check of the models is the one that holds them to the block's timing.
+Both tables come from ``make integration`` on release 1.3's views, run on the build folder of
+release run RL5 after the release target. On release 1.0's views (runs R5 and F6) the same
+example read the base's path into the block at 619.0 ps of setup and -123.8 ps of hold in the
+model. The model's setup arc at ``desc_valid`` is 62 ps larger in release 1.3 (147.4 against
+85.2 ps at the smallest slews), which matches the 62.0 ps of setup lost, and its earliest clock
+arrival is 3 ps earlier (250.1 against 253.1 ps). The change in hold was not traced. The hold
+miss into the block is the top's. Its registers are clocked at the root, ahead of the block's
+registers by the insertion delay given above, and a top must balance its tree to that delay.
+The two readings differ by 6.6 to 11.9 ps in both revisions. In the flat run the nets that
+cross the block's ports, ``clk`` among them, carry no parasitics, because the block's
+parasitics are read below its instance and those nets belong to the top there. The
+comparison is therefore indicative only. The per-arc check of the models is the one that holds
+them to the block's timing.
