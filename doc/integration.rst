@@ -22,12 +22,13 @@ Revisions
      - the engine without the subarray constructor; a descriptor that reaches a kind-4 node
        ends with FORMAT
      - signed off (runs S5 and S6 in release 1.0; run RL2 on layout run H11 in release 1.1;
-       runs RL3 and RL4 on layout run H12 in release 1.2; run RL5 on layout run H13 in
-       release 1.3, commit 888e6f8)
+       runs RL3 and RL4 on layout run H12 in release 1.2; run RL6 on layout run H13 in
+       release 1.3, commit 7ed348f)
    * - final (``build/dtfe_final/views``)
      - the base and the subarray constructor of the final RTL drop
-     - signed off in release 1.0 (run SF3 on layout run F6), 1.1 (run RL2 on layout run H11)
-       and 1.2 (run RL4 on layout run H12 with ECO trial E10, commit 9d31a00)
+     - signed off in release 1.0 (run SF3 on layout run F6), 1.1 (run RL2 on layout run H11),
+       1.2 (run RL4 on layout run H12 with ECO trial E10, commit 9d31a00) and 1.3 (run RL6 on
+       layout run H13, commit 7ed348f)
 
 Both revisions are delivered because the subarray descriptor
 encoding is not yet approved in the host driver interface. Take the final revision if the
@@ -38,14 +39,14 @@ at SS against +5.0 ps, and a port-register clock offset of 38.2 ps against 23.9 
 allowed. Release 1.3's layouts come from layout run H13, which laid both revisions out again
 after a mend of the DMA ports, in the same outline and with the same pins, pin order and macro
 placement. The base's ECO stage now aims at 25 ps on paths from input ports (ECO trial E13),
-and the final revision's ECO settings are those of release 1.2. Release run RL5 rebuilt both
-layouts from the RTL, with routed DEFs of md5 ``4475a519`` (base) and ``d230e567`` (final
-revision), the same as H13's. The two layouts keep +2.6 ps (base) and +16.8 ps (final
+and the final revision's ECO settings are those of release 1.2. Release runs RL5 and RL6
+rebuilt both layouts from the RTL, with routed DEFs of md5 ``4475a519`` (base) and ``d230e567``
+(final revision), the same as H13's, and identical views. The two layouts keep +2.6 ps (base) and +16.8 ps (final
 revision) of setup in sign-off's slack check, and port registers within 34.3 ps and 40.8 ps
 of the mean clock arrival in the own port-clock check at SS. The base is now the tighter of
 the two on setup, and its margin is below release 1.0's. The final revision still has the
 larger port-register offset. The figures below are release 1.3's, from the views and reports
-of release run RL5 (commit 888e6f8), except where a figure names release 1.0, whose views
+of release run RL5 (commit 888e6f8), which RL6 (commit 7ed348f) wrote again unchanged, except where a figure names release 1.0, whose views
 come from its commit, dfddc4e (layout runs R5 and F6).
 
 Pins

@@ -356,13 +356,39 @@ global and detailed routing.
      - 43,543
      - 95,882; 102,716
      - h12_dma_latency.rst
+   * - H13
+     - a80a0a8
+     - 2
+     - ECO after fill
+     - +7.0, +7.3
+     - 0
+     - +10.0, +8.1 (FF)
+     - none
+     - 0
+     - 43,543
+     - 95,436; 103,612
+     - h13_request_mark.rst
+   * - H13, base ECO E13
+     - f8a6bce
+     - 2
+     - ECO after fill, GDS
+     - +7.0, +7.3
+     - 0
+     - +10.0, +8.1 (FF)
+     - none
+     - 0
+     - 43,543
+     - 95,436; 103,612
+     - h13_request_mark.rst
 
 Runs F1 to F6 are the final revision, in the base's outline, pins and macro places. Runs H1 to
 H8 are release 1.1's area recovery on both revisions, from release 1.0's placements, and T3 and
 H9 to H11 its threshold flavor swaps in the ECO stage. H12 is release 1.2's layout of both
 revisions from the new RTL, and its second row the ECO stage of trial E9 on H12's filled layouts
-(the base's with the new swap code only, which moved a few flavors and none of its figures);
-where a row gives two figures, the first is the base's.
+(the base's with the new swap code only, which moved a few flavors and none of its figures).
+H13 is the layout of both revisions with the request look-up in the pin register, and its
+second row the base's ECO stage with an aim for input paths (trial E13); the final revision's
+row is the same layout in both. Where a row gives two figures, the first is the base's.
 From R2 on, slack is after the clock tree and extraction, at SS for setup and FF for hold, in
 the flow's own timer; the sign-off runs below give the command's own figures.
 
@@ -479,6 +505,54 @@ Sign-off runs (the whole command):
      - none
      - +2.4, +9.0
      - rl4_release.rst
+   * - H13
+     - H13 (commit a80a0a8), base
+     - slack, electrical and clocks checks alone: FAIL
+     - slack: -5.9 ps on three ``dma0_seg_ready`` paths
+     - -5.9, +10.1
+     - h13_request_mark.rst
+   * - H13
+     - H13 (commit a80a0a8), final revision
+     - slack, electrical and clocks checks alone: all passed
+     - none
+     - +16.8, +8.3
+     - h13_request_mark.rst
+   * - E11
+     - H13 with ECO E11, base
+     - slack check alone: FAIL
+     - slack: -2.2 ps on two ``dma0_seg_ready`` paths
+     - -2.2, +10.1
+     - h13_request_mark.rst
+   * - E13
+     - H13 with ECO E13, base
+     - slack check alone: passed
+     - none
+     - +2.6, +9.6
+     - h13_request_mark.rst
+   * - RL5
+     - H13 (commit 888e6f8), base
+     - SIGNOFF PASS, 29 passed, release bars
+     - none
+     - +2.6, +9.6
+     - rl6_release.rst
+   * - RL5
+     - H13 (commit 888e6f8), final revision
+     - SIGNOFF PASS, 30 passed, release bars; the own floorplan check failed
+     - none; own check: scan chains 5 and 7 traced through no flop
+     - +16.8, +8.3
+     - rl6_release.rst
+   * - RL6
+     - H13 (commit 7ed348f), base
+     - SIGNOFF PASS, 29 passed, release bars
+     - none
+     - +2.6, +9.6
+     - rl6_release.rst
+   * - RL6
+     - H13 (commit 7ed348f), final revision
+     - SIGNOFF PASS, 30 passed, release bars
+     - none
+     - +16.8, +8.3
+     - rl6_release.rst
 
 Bench runs (sign-off command, ``--only lock,design,bench``):
 
@@ -540,6 +614,17 @@ Bench runs (sign-off command, ``--only lock,design,bench``):
      - 4.00
      - all runs of both revisions passed; mutants, base 28 of 30 and 17 of 20 (seed 1), 27 of 30
        and 19 of 20 (seed 2); final revision 28 and 18, 27 and 18 (doc/design_review.rst)
+   * - B8
+     - a80a0a8
+     - 2
+     - 3,018
+     - 1
+     - 1.02
+     - 5, over the latency cases of ``+test=review``
+     - 4.00
+     - all runs of both revisions passed, with the review run's case of a request taken during an
+       INVALIDATE (which failed 41 of its 64 steps on the RTL before a80a0a8); mutants as in B7
+       on both draws of both revisions (doc/design_review.rst)
 
 Release 1.0: run RL1 ran ``make release`` from a clean checkout of commit dfddc4e, with
 SIGNOFF PASS under the release bars on both revisions, the own checks and the views
@@ -565,3 +650,12 @@ but the clock-pin slew of one ECO-split leaf (``rl3_release.rst``). ECO trial E1
 Release 1.2: run RL4 ran ``make release`` from a clean checkout of commit 9d31a00, with SIGNOFF
 PASS under the release bars on both revisions (29 and 30 checks), the own checks and the views
 (``rl4_release.rst``).
+
+Release 1.3's work: bench run B8 passed with the review run's case of a request taken during an
+INVALIDATE, layout run H13 laid both revisions out with the request look-up in the pin register,
+and ECO trials E11 to E13 closed the base's setup on its DMA segment inputs
+(``h13_request_mark.rst``). Run RL5 ran ``make release`` from a clean checkout of commit 888e6f8:
+SIGNOFF PASS on both revisions, and the final revision's own floorplan check failed on two scan
+chains whose test-mode gates timing repair had turned round. Release 1.3: run RL6 ran ``make
+release`` from a clean checkout of commit 7ed348f, with SIGNOFF PASS under the release bars on
+both revisions (29 and 30 checks), the own checks and the views (``rl6_release.rst``).
